@@ -1,0 +1,212 @@
+source $::env(FLOW_DIR)/load.tcl
+
+# one round of the ECO stage (eco.tcl): its repair on the routed database and
+# that database's extraction, and the incremental global route of the nets
+# that the repair changed. Writes 9_eco_placed.odb, and its outcome to
+# eco_status.txt: clean (no miss), unchanged (a miss that the repair left as
+# it was) or placed
+set round $::env(ECO_ROUND)
+read_db $build/9_eco.odb
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/scenes.tcl
+source $::env(FLOW_DIR)/fences.tcl
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+if {[info exists route_layer_adjustments]} {
+  foreach {layers adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+} else {
+  set_global_routing_layer_adjustment $min_layer 0.20
+  set_global_routing_layer_adjustment M3-$max_layer 0.10
+}
+if {[info exists route_layers_script]} {
+  source $::env(FLOW_DIR)/$route_layers_script
+}
+set block [ord::get_db_block]
+proc outcome {words} {
+  global build
+  set file [open $build/eco_status.txt w]
+  puts $file $words
+  close $file
+}
+
+# the top's planned repeaters are held from placement to the routed
+# database, where the ECO's resizer skips buffer removal anyway. Held, they
+# left the hold repair nowhere to go on lane 2's shim inputs but their
+# ports (RSZ-3009 in run r5, -32.7 ps at FF on the routed wires)
+set released 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [string match {*_repeater*} [$inst getName]]} {
+    $inst setDoNotTouch 0
+    incr released
+  }
+}
+puts "eco: $released held cells released"
+
+# each cell's master, and each net's pins with their cells' places
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+
+# the nets with two or more pins and no wires
+proc unrouted {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+# the misses of the parasitics in use: slew and capacitance pins, and the
+# worst setup and hold slack over both corners. A round repairs below 5 ps,
+# since sign-off's extraction read the switch's worst hold 1.3 ps lower than
+# this one in run r5
+proc misses {} {
+  global scenes
+  set setup 1e9
+  set hold 1e9
+  foreach scene $scenes {
+    set setup [expr {min($setup, [sta::time_sta_ui [sta::worst_slack_scene $scene max]])}]
+    set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
+  }
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  return [list $electrical $setup $hold]
+}
+
+set before [unrouted]
+if {[llength $before]} {
+  error "eco round $round: [llength $before] nets without wires in the routed database: [lrange $before 0 9]"
+}
+
+# the resizer estimates the nets that it edits from placement; every other
+# net keeps its extracted parasitics
+estimate_parasitics -placement
+read_spef $build/9_eco.spef
+read_constraints
+set_propagated_clock [all_clocks]
+report_stage eco_routed_$round
+lassign [misses] electrical setup hold
+puts "eco round $round, extracted: $electrical slew and capacitance pins, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+if {$electrical == 0 && $setup >= 5 && $hold >= 5} {
+  outcome clean
+  exit
+}
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set nets_before [net_pins]
+
+# the global router follows the edits and routes only the nets that they
+# touch. Buffers stay: a removed one stopped the incremental route (GRT-0703).
+# Each repair runs only where its own check misses, with margins of 5 ps: a
+# round that repaired setup to 20 ps and hold to 10 ps changed 874 of the
+# switch's nets in run r5, whose reroute detoured some of them and took
+# setup to -125.5 ps
+global_route -start_incremental
+if {$electrical} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {$setup < 5} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+}
+if {$hold < 5} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin 5 -skip_buffer_removal
+  set_dont_use $delay_cells
+
+  # endpoints that the hold repair leaves short (RSZ-0064; in run r6's lane
+  # the input registers behind in0_valid and in1_block, where setup had
+  # 60 ps and more to spare) get a delay cell ahead of their pin, twice at
+  # most, where setup has 40 ps to spare
+  set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_$primary_tag] 0]
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 5] {
+      lappend pins [get_property $path endpoint]
+    }
+    set inserted 0
+    foreach pin $pins {
+      if {[get_property $pin slack_min] >= 5 || [get_property $pin slack_max] < 40} {
+        continue
+      }
+      set name eco_hold_${round}_${pass}_$inserted
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
+      set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set cell [$block findInst $name]
+      $cell setLocation {*}[$load getLocation]
+      $cell setPlacementStatus PLACED
+      incr inserted
+    }
+    puts "eco round $round, hold pass $pass: [llength $pins] endpoints under 5 ps, $inserted delay cells"
+    if {!$inserted} {
+      break
+    }
+  }
+}
+
+# new and resized cells take their places beside the others, which stay
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fences
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# every net whose pins changed or moved loses its wires and is routed again,
+# and so does every net that the resizer left without wires: its trials,
+# undone when they gained nothing, take up the wires of the nets that they
+# touch, and run r5's switch and top kept two such nets open each (a round
+# that changed no pin, after which the database was written as routed)
+set changed 0
+dict for {name pins} [net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+}
+set stripped [unrouted]
+puts "eco round $round: $changed nets changed, [llength $stripped] nets without wires"
+if {![llength $stripped]} {
+  outcome unchanged
+  exit
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+report_stage eco_repaired_$round
+write_db $build/9_eco_placed.odb
+outcome placed

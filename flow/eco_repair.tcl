@@ -154,9 +154,14 @@ if {$hold < 5} {
       }
       set name eco_hold_${round}_${pass}_$inserted
       insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name $name -net_name ${name}_net
-      set load [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set cell [$block findInst $name]
-      $cell setLocation {*}[$load getLocation]
+      # the new cell drives the pin; it starts at the register's place
+      set load [sta::sta_to_db_pin $pin]
+      foreach other [[$load getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set cell [$other getInst]
+        }
+      }
+      $cell setLocation {*}[[$load getInst] getLocation]
       $cell setPlacementStatus PLACED
       incr inserted
     }

@@ -93,6 +93,77 @@ proc misses {} {
   return [list $electrical $setup $hold]
 }
 
+# the drivers of the nets over their slew or capacitance limit, sized up.
+# The repair adds no buffer: in run r6's lane a buffer that repair_design
+# placed 50 um from its loads got a detailed route of 68 fF and 13 kohm
+# (0.767 ns of slew, setup -103.9 ps), as in run r5a (0.856 ns)
+proc drive_of {master} {
+  if {![regexp {x(p?)([0-9]+)(p([0-9]+))?f?_ASAP7} $master match fraction whole point decimals]} {
+    return ""
+  }
+  if {$fraction ne ""} {
+    return "0.$whole"
+  }
+  return [expr {$decimals eq "" ? double($whole) : double("$whole.$decimals")}]
+}
+proc size_up_drivers {report} {
+  global block
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line match name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  if {![llength $pins]} {
+    error "no pin over its limit found in $report"
+  }
+  set sized {}
+  foreach name [lsort -unique $pins] {
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      set master [[$inst getMaster] getName]
+      if {[$inst isDoNotTouch] || [lsearch $sized [$inst getName]] >= 0} {
+        continue
+      }
+      set drive [drive_of $master]
+      regexp {^(.*)x[0-9p]+f?_ASAP7_75t_(.*)$} $master match family threshold
+      if {$drive eq "" || ![info exists family]} {
+        continue
+      }
+      # the next size of at least twice the drive, or the largest
+      set best ""
+      set best_drive 0
+      foreach cell [get_lib_cells */${family}x*_ASAP7_75t_$threshold] {
+        set candidate [get_property $cell name]
+        if {![regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$threshold\$" $candidate]} {
+          continue
+        }
+        set value [drive_of $candidate]
+        if {$value <= $drive} {
+          continue
+        }
+        if {$best eq "" || ($best_drive < 2 * $drive && $value > $best_drive)
+            || ($value >= 2 * $drive && $value < $best_drive)} {
+          set best $candidate
+          set best_drive $value
+        }
+      }
+      unset family
+      if {$best ne ""} {
+        replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$best] 0]
+        lappend sized [$inst getName]
+        puts "eco: $master to $best at [$inst getName] for $name"
+      }
+    }
+  }
+  puts "eco: [llength [lsort -unique $pins]] pins over their limit, [llength $sized] drivers sized up"
+}
+
 set before [unrouted]
 if {[llength $before]} {
   error "eco round $round: [llength $before] nets without wires in the routed database: [lrange $before 0 9]"
@@ -126,10 +197,10 @@ set nets_before [net_pins]
 # setup to -125.5 ps
 global_route -start_incremental
 if {$electrical} {
-  repair_design -slew_margin 10 -cap_margin 10
+  size_up_drivers $reports/eco_electrical_$round.rpt
 }
 if {$setup < 5} {
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {$hold < 5} {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]

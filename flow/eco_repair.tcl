@@ -198,6 +198,12 @@ set nets_before [net_pins]
 global_route -start_incremental
 if {$electrical} {
   size_up_drivers $reports/eco_electrical_$round.rpt
+
+  # replace_cell leaves the resized cells' nets without parasitics, which
+  # stops the resizer (EST-0104); their pins are unchanged, so the
+  # extraction serves them again
+  estimate_parasitics -placement
+  read_spef $build/9_eco.spef
 }
 if {$setup < 5} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning

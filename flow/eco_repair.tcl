@@ -127,7 +127,7 @@ proc size_up_drivers {report} {
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [lsearch $sized [$inst getName]] >= 0} {
+      if {[$inst isDoNotTouch] || [lsearch -exact $sized [$inst getName]] >= 0} {
         continue
       }
       set drive [drive_of $master]

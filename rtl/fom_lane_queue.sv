@@ -194,14 +194,24 @@ module fom_lane_queue #(
 
   assign ready = loaded & (ahead | ~{BANK_SLOTS{increment}});
 
+`ifndef SYNTHESIS
   // no slot is read while its own reload waits, is picked or lands
+  // The check starts once rst_n has been low, because the held reset that drives it powers up at any value.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < BANK_SLOTS; i++) begin
-      if (rst_n && arm && pop[i]) begin
+      if (reset_seen && rst_n && arm && pop[i]) begin
         head_filled_before_read: assert (!pending[i] && !waiting[i] && !in_flight[i]);
       end
     end
   end
+`endif
 
   // read pipeline: address, then sync bit beside the sram output
   always_ff @(posedge clk) begin

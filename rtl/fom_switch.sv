@@ -199,13 +199,30 @@ module fom_switch
     .swap_reason    (swap_reason)
   );
 
+`ifndef SYNTHESIS
   // no map write during a check or a passed page's wait
-  // The check's state is sampled on hclk without a synchronizer, which only an assertion may do.
+  // The check's state is sampled on hclk without a synchronizer, which only an assertion may do. It starts once both
+  // held resets have been low, because they power up at any value.
+  logic hreset_seen = 1'b0;
+  logic reset_seen = 1'b0;
   always_ff @(posedge hclk) begin
-    if (hreset_held_n && rst_held_n && map_write) begin
+    if (!hreset_held_n) begin
+      hreset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_held_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hreset_seen && reset_seen && hreset_held_n && rst_held_n && map_write) begin
       map_write_outside_swap: assert (!check_busy && !swap_waiting);
     end
   end
+`endif
 
   // request lists
   // A strobe that sets a new phase drops the blocks in flight, so the port stays invalid until the new period.

@@ -378,3 +378,33 @@ area including macros.
      - 0 routing violations in round 1; switch slew pins 29 to 58
      - not run
      - 7,605.9 / 3,925.3
+   * - r6
+     - 6f08f33
+     - lane
+     - synthesis to detailed route (commit 7c43164, the swap change), ECO stage in three rounds, final database, GDS, views, sign-off run
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r6b
+     - 6f08f33
+     - switch
+     - synthesis to detailed route (commit 7c43164), ECO stage in three rounds, final database, GDS, views, sign-off run
+     - +24.0 (sign-off)
+     - 0
+     - +3.5 (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r6
+     - 6f08f33
+     - top
+     - synthesis to global route on the partitions' r6 views; the detailed route stopped at 2 violations
+     - +5.1 (global route, flow)
+     - 0
+     - +4.2 (FF, global route, flow)
+     - 0 at global route; 2 routing violations on M6 at lane 1's east edge
+     - not run
+     - not recorded

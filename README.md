@@ -16,6 +16,15 @@ signoff/, and the run records in runs/.
 
 ## Status
 
+Run r6 (runs/r6_closure.rst) built the partitions from synthesis with the swap change and a reworked ECO stage
+(commits ea16d33 to 6f08f33). The switch's ECO stage no longer leaves open nets: its routing, LVS, parasitics, setup
+(+24.0 ps) and hold (+3.5 ps) pass in sign-off, and it misses slew at 10 pins (0.324 ns) and the record. The lane
+passes setup and hold, and misses slew at 5 clock-gate scan-enable pins (0.325 ns), clock slew at its head registers
+(104.1 ps) and the record. The gate-level runs of both partitions failed on two simulation checks that judged
+power-up state before the reset had arrived; since commit a17718d they pass (the gatesim check run alone on r6). The
+top's detailed route of run r6 stopped at 2 violations at lane 1's east edge, so the top's figures below are still
+those of run r5 on the frozen RTL. The paragraphs and table below describe run r5 unless they name run r6.
+
 Not signed off. Run r5 (runs/r5_closure.rst) is the second closure round, on the frozen RTL of commit 50b9c65. The
 lane and the switch were rebuilt from their tree stage and the top from synthesis, with the port budgets' reference
 register chosen after the parasitics are read (it was chosen 31.8 ps late, which hid the switch's input hold misses),

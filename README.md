@@ -58,11 +58,11 @@ and 23,868), so every layout figure below comes from the frozen RTL.
 | Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+13.0 ps) | r5c | met |
 | Setup at SS: switch | passes in sign-off (+27.3 ps) | r5c, r5e | met |
 | Setup at SS: top | -106.1 ps at 269 shim inputs of lane 2, behind the ECO stage's hold delay cells; +70.6 ps before it in the flow's extraction (-50.6 ps in r4); the framer outputs pass | r5c | missed |
-| Hold at SS, TT and FF | lane -2.1 ps at FF (2 endpoints); switch -0.7 ps at 1 input (r5c), -2.8 ps at 3 (r5e); top -23.6 ps at SS at a station's scan input on an open net | r5c, r5e | missed |
-| Routing: no violation | lane passes; switch (r5e) and top: 2 nets each left open by the ECO stage's reroute, which counted no violation; the switch without it (r5c) passes | r5c, r5e | missed |
+| Hold at SS, TT and FF | lane and switch pass in sign-off (switch +3.5 ps) in r6; top -23.6 ps at SS at a station's scan input on an open net in r5c | r6, r5c | top missed |
+| Routing: no violation | lane and switch pass in sign-off with the reworked ECO stage (r6, commit 6f08f33); the top's detailed route of r6 stopped at 2 violations at lane 1's east edge (r5c: 2 nets left open by the old ECO stage) | r6, r5c | top missed |
 | DRC and LVS (sign-off) | DRC passes at every level (the top's 238 of 1,188 windows; the switch's M4.W.3 of r4 gone); LVS passes at the lane and the switch of r5c, and misses the 2 open nets at the switch of r5e and the top | r5c, r5e | missed |
-| Slew at most 0.32 ns | lane 0.381 ns (8 pins at SS); switch passes; top 0.323 ns (1 pin) | r5c | missed |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 102.9 ps at 11 head-register pins (75.1 ps in r4b); switch and top pass (switch port skew 42.8 ps in r5a) | r5c | lane missed |
+| Slew at most 0.32 ns | lane 0.325 ns (5 pins at SS), switch 0.324 ns (10 pins) in r6; top 0.323 ns (1 pin) in r5c | r6, r5c | missed |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 104.1 ps at 43 head-register pins in r6 (75.1 ps in r4b); switch passes in r6, top in r5c | r6, r5c | lane missed |
 | Utilization: lane 54%, switch 46% | 53.5% and 45.4% of the frozen RTL at the floorplan; 59.0% and 52.4% at the final stage | r5c | met |
 | Channels between partitions: at most 12 um | 10.73 to 11.88 um | r5c | met |
 | Channel use (R8) | 4 channels, at most 69.6% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r5c | met |
@@ -90,9 +90,9 @@ the floorplan check, the R8 channel report (`make channel-use`), the pictures of
 pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`. Since run r4: the switch's
 port-register skew and slew, the top's divider clock, structure, comparisons, gate-level runs, drop and DRC pass.
 
-Open, each in signoff/pending with its figure: the open nets that the ECO stage's reroute leaves at the switch and
-the top; the lane's clock slew at its head registers, 8 slew pins and 2 hold endpoints, and its ECO stage, which
-stops on DRT-1231 and whose retry in the same session stays at 277 shorts; the switch's hold at one endpoint; the top's
+Open, each in signoff/pending with its figure: the top's detailed route at lane 1's east edge (r6) and its ECO,
+final stage and sign-off with the swap change; the lane's clock slew at its head registers and the slew pins of
+both partitions (r6); the top's
 shim setup behind the ECO stage's delay cells (the renamed nets of commit 6d324c8 are not yet run), one slew pin, and
 its flat timing, sensor drop and scan shift on run r5; the record rows of every level. The move rule's limit (S24)
 awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a passed page waits lets a map write

@@ -58,7 +58,7 @@ scripts_place := flow/load.tcl flow/fences.tcl flow/detail_place.tcl flow/layout
 scripts_cts := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/clock_tree.tcl flow/port_registers.tcl flow/port_clock.tcl \
   flow/clock_alignment.tcl
 scripts_groute := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/global_route.tcl
-scripts_route := flow/load.tcl flow/detail_route.tcl
+scripts_route := flow/load.tcl flow/detail_route.tcl flow/route_retry.tcl
 scripts_eco := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl
 scripts_final := flow/load.tcl flow/scenes.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py
 

@@ -8,8 +8,21 @@ detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 4 -drout
 set violations [drt::detailed_route_num_drvs]
 puts "route_drc_violations $violations"
 if {$violations} {
+  # the nets of the violations are routed again in a session of their own
+  # (route_retry.tcl): a detailed route run again in one session left 277
+  # shorts on the lane in run r5 (see eco.tcl)
   write_db $build/9_route_failed.odb
-  error "$violations routing violations remain"
+  set file [open $reports/route_drc.rpt]
+  # the report escapes brackets in names (data_in\[72\])
+  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {string map {\\ {}} $name}]]
+  close $file
+  if {![llength $nets]} {
+    error "$violations routing violations remain, and the report names no net"
+  }
+  puts "route: $violations violations on [llength $nets] nets: [lrange $nets 0 19]"
+  set ::env(ROUTE_RETRY_NETS) $nets
+  exec [info nameofexecutable] -no_init -exit $::env(FLOW_DIR)/route_retry.tcl >@ stdout 2>@ stderr
+  exit
 }
 
 if {[check_antennas -report_file $reports/route_antennas.rpt]} {

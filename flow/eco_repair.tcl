@@ -121,13 +121,19 @@ proc size_up_drivers {report} {
     error "no pin over its limit found in $report"
   }
   set sized {}
+  set unsized {}
   foreach name [lsort -unique $pins] {
     set pin [get_pins $name]
     set net [get_nets -of_objects $pin]
+    set served 0
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set master [[$inst getMaster] getName]
-      if {[$inst isDoNotTouch] || [lsearch -exact $sized [$inst getName]] >= 0} {
+      if {[lsearch -exact $sized [$inst getName]] >= 0} {
+        set served 1
+        continue
+      }
+      if {[$inst isDoNotTouch]} {
         continue
       }
       set drive [drive_of $master]
@@ -157,11 +163,65 @@ proc size_up_drivers {report} {
       if {$best ne ""} {
         replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */$best] 0]
         lappend sized [$inst getName]
+        set served 1
         puts "eco: $master to $best at [$inst getName] for $name"
       }
     }
+    if {!$served && [get_property $pin direction] eq "input"} {
+      lappend unsized $name
+    }
   }
-  puts "eco: [llength [lsort -unique $pins]] pins over their limit, [llength $sized] drivers sized up"
+  puts "eco: [llength [lsort -unique $pins]] pins over their limit, [llength $sized] drivers sized up,\
+    [llength $unsized] load pins on drivers that are held or at their largest size"
+  return $unsized
+}
+
+# the load pins over their limit on a net whose driver is held or already at
+# its largest size get a buffer of their own, placed where they are, so that
+# its net stays short (run r6: the lane's scan-enable pins of the clock gates
+# of g_instance[0].g_bank[2], 0.325 ns, and ten loads of the switch's net of
+# place2873, 0.324 ns, on a BUFx24). The buffer that repair_design placed 50
+# um from its loads in run r6 is the case that this placement avoids
+proc split_loads {pins} {
+  global round primary_tag
+  set by_net [dict create]
+  foreach name $pins {
+    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+  }
+  set buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$primary_tag] 0]
+  set count 0
+  dict for {net loads} $by_net {
+    set x 0
+    set y 0
+    foreach name $loads {
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [expr {$x / [llength $loads]}]
+    set y [expr {$y / [llength $loads]}]
+    set name eco_split_${round}_$count
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -buffer_name $name -net_name ${name}_net
+    # the new cell is the driver of the loads' net (insert_buffer may add a
+    # number to the name given)
+    set cell NULL
+    foreach other [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set cell [$other getInst]
+      }
+    }
+    if {$cell eq "NULL" || ![string match "${name}*" [$cell getName]]} {
+      error "eco round $round: insert_buffer left no buffer $name ahead of the loads of net $net"
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    puts "eco: [$cell getName] drives [llength $loads] loads of net $net from\
+      ([format %.2f [expr {$x / double($dbu)}]], [format %.2f [expr {$y / double($dbu)}]]) um"
+    incr count
+  }
+  return $count
 }
 
 set before [unrouted]
@@ -197,7 +257,10 @@ set nets_before [net_pins]
 # setup to -125.5 ps
 global_route -start_incremental
 if {$electrical} {
-  size_up_drivers $reports/eco_electrical_$round.rpt
+  set unsized [size_up_drivers $reports/eco_electrical_$round.rpt]
+  if {[llength $unsized]} {
+    split_loads $unsized
+  }
 
   # replace_cell leaves the resized cells' nets without parasitics, which
   # stops the resizer (EST-0104); their pins are unchanged, so the

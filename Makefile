@@ -248,8 +248,9 @@ signoff_step = echo "signoff step $(1)"; mkdir -p $(signoff_logs); \
   echo "$(1) $$status: $${verdict:-no verdict line}; log $(signoff_logs)/$(1).log" > $(signoff_logs)/$(1).line; \
   test $$status = pass
 
+# the two partitions build side by side (two runs of THREADS each), then the top
 signoff-build:
-	@$(call signoff_step,build,.,$(MAKE) --no-print-directory -k lane-final switch-final lane-abstract switch-abstract top-final)
+	@$(call signoff_step,build,.,$(MAKE) --no-print-directory -k -j2 lane-final switch-final lane-abstract switch-abstract top-final)
 
 signoff-lane signoff-switch signoff-top: signoff-%:
 	@$(call signoff_step,$*,^SIGNOFF,$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*)

@@ -13,8 +13,7 @@ if {$violations} {
   # shorts on the lane in run r5 (see eco.tcl)
   write_db $build/9_route_failed.odb
   set file [open $reports/route_drc.rpt]
-  # the report escapes brackets in names (data_in\[72\])
-  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {string map {\\ {}} $name}]]
+  set nets [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} [read $file]] {set name}]]
   close $file
   if {![llength $nets]} {
     error "$violations routing violations remain, and the report names no net"

@@ -258,15 +258,24 @@ set nets_before [net_pins]
 global_route -start_incremental
 if {$electrical} {
   set unsized [size_up_drivers $reports/eco_electrical_$round.rpt]
+  set split 0
   if {[llength $unsized]} {
-    split_loads $unsized
+    set split [split_loads $unsized]
   }
 
   # replace_cell leaves the resized cells' nets without parasitics, which
   # stops the resizer (EST-0104); their pins are unchanged, so the
-  # extraction serves them again
+  # extraction serves them again. A split net's extraction names pins that
+  # it no longer has, which stopped the resizer too (EST-0104 in the
+  # switch's first round): a round that splits repairs no timing, and the
+  # next round does, on the extraction of the new routes
   estimate_parasitics -placement
   read_spef $build/9_eco.spef
+  if {$split} {
+    puts "eco round $round: $split nets split, timing repair left to the next round"
+    set setup 1e9
+    set hold 1e9
+  }
 }
 if {$setup < 5} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning

@@ -16,7 +16,9 @@ proc outcome {words} {
 }
 
 set taken {}
-foreach pin $::env(ECO_ACCESS_PINS) {
+# split on blanks, not read as a list: the database's names keep the
+# backslashes of escaped brackets (u_read.select\[147\]_reg/SE in run r7)
+foreach pin [regexp -all -inline {\S+} $::env(ECO_ACCESS_PINS)] {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
     error "eco round $round: the router named pin $pin, which the database does not hold"
@@ -29,7 +31,7 @@ foreach pin $::env(ECO_ACCESS_PINS) {
     }
   }
 }
-puts "eco round $round: the wires of [llength $taken] nets on the cells of [llength $::env(ECO_ACCESS_PINS)] pins taken up"
+puts "eco round $round: the wires of [llength $taken] nets on the cells of [llength [regexp -all -inline {\S+} $::env(ECO_ACCESS_PINS)]] pins taken up"
 
 # the signal layers of the flow's detailed route: the top's route-layer
 # script opens M8 to the global router at no capacity, and run r5's top ECO,

@@ -25,7 +25,12 @@ if {[info exists route_layers_script]} {
 global_route -start_incremental
 set taken 0
 foreach name $::env(ROUTE_RETRY_NETS) {
+  # the report writes the database's names, which may keep the backslashes
+  # of escaped brackets; a name without them is tried too
   set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net eq "NULL"} {
     error "route retry: the violation report names net $name, which the database does not hold"
   }

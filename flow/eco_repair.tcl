@@ -258,19 +258,20 @@ set nets_before [net_pins]
 global_route -start_incremental
 if {$electrical} {
   set unsized [size_up_drivers $reports/eco_electrical_$round.rpt]
+
+  # replace_cell leaves the resized cells' nets without parasitics, which
+  # stops the resizer (EST-0104); their pins are unchanged, so the
+  # extraction serves them again
+  estimate_parasitics -placement
+  read_spef $build/9_eco.spef
+
+  # a split net's extraction would name pins that the net no longer has: a
+  # round that splits repairs no timing, and the next round does, on the
+  # extraction of the new routes
   set split 0
   if {[llength $unsized]} {
     set split [split_loads $unsized]
   }
-
-  # replace_cell leaves the resized cells' nets without parasitics, which
-  # stops the resizer (EST-0104); their pins are unchanged, so the
-  # extraction serves them again. A split net's extraction names pins that
-  # it no longer has, which stopped the resizer too (EST-0104 in the
-  # switch's first round): a round that splits repairs no timing, and the
-  # next round does, on the extraction of the new routes
-  estimate_parasitics -placement
-  read_spef $build/9_eco.spef
   if {$split} {
     puts "eco round $round: $split nets split, timing repair left to the next round"
     set setup 1e9

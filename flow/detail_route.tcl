@@ -19,9 +19,28 @@ if {$violations} {
     error "$violations routing violations remain, and the report names no net"
   }
   puts "route: $violations violations on [llength $nets] nets: [lrange $nets 0 19]"
-  set ::env(ROUTE_RETRY_NETS) $nets
-  exec [info nameofexecutable] -no_init -exit $::env(FLOW_DIR)/route_retry.tcl >@ stdout 2>@ stderr
-  exit
+  # a detailed route on a routed database can stop on a pin without access
+  # point (DRT-1231; on the lane's routed database of run r7 at
+  # u_read.select\[147\]_reg/SE): the wires on that pin's cell are then
+  # taken up too, and a new session routes again, four times at most
+  set ::env(ROUTE_RETRY_NETS) [join $nets]
+  set pins {}
+  for {set attempt 1} {1} {incr attempt} {
+    set ::env(ROUTE_ACCESS_PINS) [join $pins]
+    file delete $build/route_status.txt
+    exec [info nameofexecutable] -no_init -exit $::env(FLOW_DIR)/route_retry.tcl >@ stdout 2>@ stderr
+    set file [open $build/route_status.txt]
+    set outcome [string trim [read $file]]
+    close $file
+    if {[lindex $outcome 0] eq "routed"} {
+      exit
+    }
+    if {[lindex $outcome 0] ne "access" || $attempt >= 4} {
+      error "route retry $attempt: $outcome"
+    }
+    set pins [lsort -unique [concat $pins [lrange $outcome 1 end]]]
+    puts "route retry $attempt: DRT-1231 at [join [lrange $outcome 1 end] {, }], routing again"
+  }
 }
 
 if {[check_antennas -report_file $reports/route_antennas.rpt]} {

@@ -408,3 +408,23 @@ area including macros.
      - 0 at global route; 2 routing violations on M6 at lane 1's east edge
      - not run
      - not recorded
+   * - r7
+     - 445fe64
+     - lane
+     - synthesis to global route (commit b7290c9) and detailed route (2dedba4) from an empty build folder through make, ECO stage in three rounds, final database, GDS, views, sign-off run with --record
+     - +7.1 (sign-off)
+     - 0
+     - +4.5 (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r7
+     - e7efa28
+     - switch
+     - synthesis to global route (commit b7290c9) and detailed route (2dedba4) from an empty build folder through make, ECO stage in three rounds with one split net, final database, GDS, views, sign-off run with --record
+     - +5.4 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded

@@ -111,13 +111,24 @@ proc judge {name slack} {
   puts [format "%s %s %s: %+.1f ps (limit 0) %s" $label $corner $name $slack $verdict]
 }
 
-# worst slack of the paths that match, in ps, or empty when none does
+# worst slack of the paths that match, in ps, or empty when none does. The
+# search gives one path for each path group, in the groups' order and not by
+# slack: run r7's first flat run took the asynchronous group's +405.9 ps for
+# the worst setup slack while report_checks showed -34.3 ps on a shim input,
+# so the least slack over the groups is taken
 proc worst_slack {side args} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
   if {![llength $ends]} {
     return ""
   }
-  return [sta::time_sta_ui [[lindex $ends 0] slack]]
+  set worst ""
+  foreach end $ends {
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
 }
 
 # whole design: setup at the slow corner, hold at both

@@ -100,4 +100,46 @@ The top
 
 The top's detailed route of run r7 ended with 0 violations at its own last iteration, so the retry was not needed
 there. Its global route had setup +20.4 ps and hold +5.1 ps at FF in the flow's estimate, with no overflow.
-The top's ECO stage, final stage and sign-off run on run r7 are described here once they have run.
+The top's ECO stage ran three rounds:
+
+.. code-block:: text
+
+   eco round 1, extracted: 6 slew and capacitance pins, setup 29.4 ps, hold -9.0 ps   (6 drivers sized up)
+   eco round 2, extracted: 0 slew and capacitance pins, setup 29.4 ps, hold -1.8 ps
+   eco round 3, extracted: 0 slew and capacitance pins, setup 29.4 ps, hold -1.8 ps
+   final stage, flow extraction: setup +28.8 ps at SS, hold -1.8 ps at FF (TNS -2.5 ps)
+
+In rounds 2 and 3 the hold repair found no endpoint under 5 ps in its path search while the scenes' worst hold read
+-1.8 ps, so the stage changed nothing for it; the cause was not looked into in this run.
+
+Sign-off of the top (runs/r7/top_signoff.txt, run with --record on the pending list of commit 07c443e): SIGNOFF
+FAIL, with every check passed but these: routing, LVS, parasitics, slack, electrical and record failed only because
+their pending rows were still listed and nothing failed under them, and levels is open because the lane's own run
+ends SIGNOFF OPEN. Setup +26.0 ps, hold +0.6 ps; DRC, the drop, clocks, gatesim and mutants pass. The six rows are
+now out of the pending list; a whole run with that list was not made, so the top's SIGNOFF OPEN is expected and not
+seen. Scan shift passes on sign-off's netlists of every level at the top (36,284 scan flops on 22 chains, 5,632
+bits).
+
+Flat timing (make flat-timing, own check, on sign-off's netlists and extraction of every level):
+
+.. code-block:: text
+
+   flat SS worst setup slack: -34.3 ps (limit 0) FAIL
+   flat SS worst hold slack: -7.0 ps (limit 0) FAIL
+   flat SS setup to the sensor: +3510.6 ps, hold to the sensor: +3805.2 ps, setup from: +530.1 ps, hold from: +1931.5 ps
+   flat SS u_lane2: clk at its clock input 297.9 ps, its registers' mean +49.7 ps from the top's registers' mean
+   flat SS clk arrival spread over the registers of every level: 203.6 ps
+   flat FF worst hold slack: +0.6 ps (limit 0) pass
+   flat FF clk arrival spread over the registers of every level: 114.2 ps
+
+The setup miss is lane 2's shim input shim4_block[32]: five BUFx12f repeaters (235 ps) and, inside the lane, a
+HB4xp67 hold delay cell of 188 ps ahead of the input register u_lane2/g_instance[0].u_lock.input_block[32]_reg,
+which the tree clocks 41.7 ps before the input's reference. The hold miss at SS is u_switch/req_instance[5]_reg to
+g_station[1].u_request_station.data_out[1]_reg: the station's register is clocked 116.9 ps after the switch's, and
+the data takes 115.9 ps. Sign-off's
+slack check at the top, which times the partitions by their views, passes both. The first flat run of r7 reported
+the asynchronous group's +405.9 ps as the worst setup slack and passed: the check took the first path group's slack
+rather than the least. Commit 98ac266 takes the least over the groups, and the runs above are its.
+
+Own checks on the top: make targets passes (SLVT 27.7%, channels 10.73 to 11.88 um), make sensor-ir passes (0.824%
+VDD and 0.604% VSS at the sensor's pins, limit 1.0%), make channel-use passes (above).

@@ -428,3 +428,13 @@ area including macros.
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded
+   * - r7
+     - 79a9b3c
+     - top
+     - synthesis (commit 2dedba4's tree, synthesis scripts as at b7290c9), floorplan to final stage at 79a9b3c on the partitions' r7 views, ECO stage in three rounds, sign-off run with --record
+     - +26.0 (sign-off); -34.3 in flat timing
+     - 0
+     - +0.6 (sign-off); -7.0 at SS in flat timing
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded

@@ -6,7 +6,7 @@ that sends any calendar slot to any tributary slot, with group deskew at a commo
 skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding four hardened lane partitions
 (fom_lane), one hardened switch partition (fom_switch) and the thermal-voltage sensor (fom_tvsensor), with 36 SRAMs.
 
-<img src="runs/r5/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r5c">
+<img src="runs/r7/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r7">
 
 The specification is in doc/: plan.rst (structure, latency, memories, deskew, clocks, floorplan, power, budgets),
 interface.rst (ports, registers, stream format, schedule, map, and what happens where requests meet) and
@@ -16,66 +16,58 @@ signoff/, and the run records in runs/.
 
 ## Status
 
-Run r6 (runs/r6_closure.rst) built the partitions from synthesis with the swap change and a reworked ECO stage
-(commits ea16d33 to 6f08f33). The switch's ECO stage no longer leaves open nets: its routing, LVS, parasitics, setup
-(+24.0 ps) and hold (+3.5 ps) pass in sign-off, and it misses slew at 10 pins (0.324 ns) and the record. The lane
-passes setup and hold, and misses slew at 5 clock-gate scan-enable pins (0.325 ns), clock slew at its head registers
-(104.1 ps) and the record. The gate-level runs of both partitions failed on two simulation checks that judged
-power-up state before the reset had arrived; since commit a17718d they pass (the gatesim check run alone on r6). The
-top's detailed route of run r6 stopped at 2 violations at lane 1's east edge, so the top's figures below are still
-those of run r5 on the frozen RTL. The paragraphs and table below describe run r5 unless they name run r6.
+The switch is signed off: `signoff run signoff/switch.toml` ends SIGNOFF PASS on run r7. The lane and the top are
+not signed off. Run r7 (runs/r7_closure.rst) rebuilt every level from synthesis in an empty build folder through make
+on the RTL with the swap change; its figures come from the flow of commits b7290c9 to 79a9b3c (each stage's commit is
+in the record) and the pending list and record of commit 07c443e. The ECO stage now gives the loads over their slew
+limit on a held or largest driver a buffer of their own, which cleared the switch's slew, and the route stage routes
+the nets of any violations that its detailed route leaves again in a session of its own. The lane ends SIGNOFF OPEN:
+every check passes but its clock slew, 74.1 ps at TT at 8 head-register pins against 60 ps (104.1 ps at 43 pins in
+run r6), which stays pending after four attempts. The top's whole run ended SIGNOFF FAIL only on six pending rows
+under which nothing failed any more (routing, LVS, parasitics, slack, electrical, record), which the pending list
+now leaves out, and on levels, which stays open while the lane is open; every other check passed, with setup +26.0 ps and
+hold +0.6 ps. A whole run with that pending list was not made, so the top's SIGNOFF OPEN is expected, not seen. The
+own flat timing misses at SS (below).
 
-Not signed off. Run r5 (runs/r5_closure.rst) is the second closure round, on the frozen RTL of commit 50b9c65. The
-lane and the switch were rebuilt from their tree stage and the top from synthesis, with the port budgets' reference
-register chosen after the parasitics are read (it was chosen 31.8 ps late, which hid the switch's input hold misses),
-a slew margin of 20% in the global route's repair, an ECO stage in rounds on its own extraction, views without
-driving cells, and the top's shim route on M6 and M7 with BUFx12f repeaters and lane 2 clocked 20 ps after the top's
-registers. `signoff run` ends SIGNOFF OPEN at the lane (run r5c: clock slew 102.9 ps at 11 pins, slew at 8 pins, hold
--2.1 ps at 2 endpoints) and SIGNOFF FAIL at the switch, whose ECO stage left two nets open (run r5e); the top's ECO
-stage left two nets open too and put one net on M8, and its sign-off run was stopped by the machine's memory in the
-routing check, after every other check but levels, goals and record, which ran alone afterwards (run r5c). Before its ECO stage the switch passed every check but hold at one input (-0.7 ps) and the record
-(run r5c). The top passes structure, both netlist comparisons, crossings, clocks, gate-level runs, power, the drop
-(VDD 1.57%, VSS 1.74%), DRC and macros, and misses setup at lane 2's shim inputs (-106.1 ps) behind delay cells that
-its ECO stage placed on timing that had lost the repeater nets' parasitics (mended in commit 6d324c8, not yet run).
-The figures below come from the runs named beside them; runs/runs.rst lists the runs with their commits (run r5c's
-partitions from commit 3ff5c74, the switch's ECO stage of run r5e from commit 3313ab3, the top's ECO stage from commit
-ee03a4d).
+Earlier runs: run r6 (runs/r6_closure.rst) built the partitions with the swap change and a reworked ECO stage, and
+its top's detailed route stopped at 2 violations at lane 1's east edge; run r5 (runs/r5_closure.rst) is the second
+closure round on the frozen RTL of commit 50b9c65. Table rows that name them have not been measured again on run r7.
 
 After run r5 the RTL changed, as the closure allowed for the skew tolerance under swaps and queue depth 12: a page
 swap no longer skips a round. The switch announces a page change one 13-cycle round ahead, the lanes preload the heads
 that the running page leaves unread, and the page check refuses a page that reads a slot more than two output cycles
 earlier than the running page (doc/interface.rst, doc/plan.rst). Two reviews of the change added the cases S17 to S32
-to doc/design_review.rst, each with its fix and bench run; the own R10 workload passes at depths 12, 25 and 32. The
-partitions and the top have not been built with it (lane 33,238 and switch 24,313 cells at synthesis, against 32,622
-and 23,868), so every layout figure below comes from the frozen RTL.
+to doc/design_review.rst, each with its fix and bench run; the own R10 workload passes at depths 12, 25 and 32. Runs r6
+and r7 are built with it (run r7: lane 33,371 and switch 24,315 cells at synthesis, against 32,622 and 23,868 on the
+frozen RTL).
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload | met |
-| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency | met |
-| Cells: about 113,000 (estimate) | 164,158 at synthesis (lane 32,622 x 4, switch 23,868, top 9,802), the corrected plan (doc/plan.rst, Budgets); 167,067 with the swap change at synthesis (lane 33,238 and switch 24,313 at commit 1c20bb2, top as in r3; not built) | r3 | 45% over the estimate |
+| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r7) | met |
+| Cells: about 113,000 (estimate) | 164,158 at synthesis on the frozen RTL (lane 32,622 x 4, switch 23,868, top 9,802), the corrected plan (doc/plan.rst, Budgets); 167,651 with the swap change (lane 33,371 x 4, switch 24,315, top 9,852) | r3, r7 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
-| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+13.0 ps) | r5c | met |
-| Setup at SS: switch | passes in sign-off (+27.3 ps) | r5c, r5e | met |
-| Setup at SS: top | -106.1 ps at 269 shim inputs of lane 2, behind the ECO stage's hold delay cells; +70.6 ps before it in the flow's extraction (-50.6 ps in r4); the framer outputs pass | r5c | missed |
-| Hold at SS, TT and FF | lane and switch pass in sign-off (switch +3.5 ps) in r6; top -23.6 ps at SS at a station's scan input on an open net in r5c | r6, r5c | top missed |
-| Routing: no violation | lane and switch pass in sign-off with the reworked ECO stage (r6, commit 6f08f33); the top's detailed route of r6 stopped at 2 violations at lane 1's east edge (r5c: 2 nets left open by the old ECO stage) | r6, r5c | top missed |
-| DRC and LVS (sign-off) | DRC passes at every level (the top's 238 of 1,188 windows; the switch's M4.W.3 of r4 gone); LVS passes at the lane and the switch of r5c, and misses the 2 open nets at the switch of r5e and the top | r5c, r5e | missed |
-| Slew at most 0.32 ns | lane 0.325 ns (5 pins at SS), switch 0.324 ns (10 pins) in r6; top 0.323 ns (1 pin) in r5c | r6, r5c | missed |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 104.1 ps at 43 head-register pins in r6 (75.1 ps in r4b); switch passes in r6, top in r5c | r6, r5c | lane missed |
-| Utilization: lane 54%, switch 46% | 53.5% and 45.4% of the frozen RTL at the floorplan; 59.0% and 52.4% at the final stage | r5c | met |
-| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r5c | met |
-| Channel use (R8) | 4 channels, at most 69.6% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r5c | met |
+| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+7.1 ps) | r7 | met |
+| Setup at SS: switch | passes in sign-off (+5.4 ps) | r7 | met |
+| Setup at SS: top | passes in sign-off on the partitions' views (+26.0 ps); flat timing misses -34.3 ps at lane 2's shim input shim4_block[32] | r7 | met in sign-off, missed flat |
+| Hold at SS, TT and FF | lane (+4.5 ps), switch (+2.1 ps) and top (+0.6 ps) pass in sign-off; flat timing misses -7.0 ps at SS from the switch to a request station (+0.6 ps at FF) | r7 | met in sign-off, missed flat |
+| Routing: no violation | lane and switch pass in sign-off; the top passes in sign-off; its detailed route ended with 0 violations (r6: 2 at lane 1's east edge) | r7 | met |
+| DRC and LVS (sign-off) | pass at every level | r7 | met |
+| Slew at most 0.32 ns | passes in sign-off at every level | r7 | met |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 74.1 ps at 8 head-register pins (104.1 ps in r6); switch and top pass | r7 | lane missed |
+| Utilization: lane 54%, switch 46% | 59.4% and 53.3% at the final stage (make targets) | r7 | met |
+| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r7 | met |
+| Channel use (R8) | 4 channels, at most 64.7% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r7 | met |
 | Die about 1.6:1 | 439.56 x 268.92 um, 1.63:1 | r3 | met |
-| SLVT at most 32% of cells | 5.4% lane, 4.3% switch, 26.6% top (make targets) | r5c | met |
-| Static IR drop: partitions 0.5% each | lane and switch pass in sign-off | r5c | met |
-| Static IR drop: 2.5% per rail (top 2.0%) | VDD 1.57%, VSS 1.74% in sign-off | r5c | met |
-| Static IR drop at the sensor's pins: 1.0% | 0.765% VDD, 0.608% VSS, own script (make sensor-ir) on the final top | r3 | met on r3 |
-| Flat timing with the sensor interface, SS and FF | stops on the four drivers of the open nets, which have no parasitics; r3: sensor interface met, hold -21.9 ps at SS | r5c, r3 | not run on r5 |
-| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; the framer outputs pass at the top; lane 2's shim inputs miss (see setup) | r5c | missed |
+| SLVT at most 32% of cells | 5.6% lane, 4.2% switch, 27.7% top (make targets) | r7 | met |
+| Static IR drop: partitions 0.5% each | lane and switch pass in sign-off | r7 | met |
+| Static IR drop: 2.5% per rail (top 2.0%) | passes in sign-off | r7 | met |
+| Static IR drop at the sensor's pins: 1.0% | 0.824% VDD, 0.604% VSS, own script (make sensor-ir) on the final top | r7 | met |
+| Flat timing with the sensor interface, SS and FF | sensor interface met at SS and FF; the whole design misses setup -34.3 ps and hold -7.0 ps at SS (make flat-timing) | r7 | missed |
+| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off; flat timing misses lane 2's shim input by 34.3 ps | r7 | missed flat |
 | Coverage: 90% of lines and branches | lane 97.9% / 96.1%, switch 100% / 100%, top 98.8% / 98.1% on the swap change (sign-off's coverage check at commits 1c20bb2 and 80184c2) | swap change | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control | the mutant check passes at every level in sign-off, on the frozen RTL (r5c) and on the swap change | r5c; swap change at commit 80184c2 | met in sign-off |
-| Scan shift through every chain | pass on the final netlists of every level in r3; not run on r5 | r3 | met on r3 |
+| Scan shift through every chain | passes on sign-off's netlists of every level (top: 36,284 scan flops on 22 chains, 5,632 bits) | r7 | met |
 
 The queue depth stays at 25. Across the depths that give 36 SRAMs (13 to 25) the total moves by about 12,000 cells
 (depth 13 gave 29,513 cells per lane), so no depth comes near 113,000. The excess is in logic that does not scale with
@@ -87,19 +79,17 @@ simulations, the SDC by mode with the sensor interface's multicycle paths, the f
 routed, filled database, GDS and views, with an ECO stage on the routed database, the port registers' own clock
 buffers, the top's own clock trunk and its alignment to the partitions, the top's power grid with its bump pattern,
 the floorplan check, the R8 channel report (`make channel-use`), the pictures of each routed level (`make
-pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`. Since run r4: the switch's
-port-register skew and slew, the top's divider clock, structure, comparisons, gate-level runs, drop and DRC pass.
+pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`. In run r7: the switch's
+sign-off, slew at every level, the top's routing on the swap change, its slack, LVS and parasitics in sign-off, and
+the record rows of the lane and the switch.
 
-Open, each in signoff/pending with its figure: the top's detailed route at lane 1's east edge (r6) and its ECO,
-final stage and sign-off with the swap change; the lane's clock slew at its head registers and the slew pins of
-both partitions (r6); the top's
-shim setup behind the ECO stage's delay cells (the renamed nets of commit 6d324c8 are not yet run), one slew pin, and
-its flat timing, sensor drop and scan shift on run r5; the record rows of every level. The move rule's limit (S24)
-awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a passed page waits lets a map write
-through early (S28, a listed miss in tests/pending).
-
-`make signoff` has not been run whole: runs r3 to r5 ran their stages one by one (their records say why and with
-which scripts).
+Open: the lane's clock slew at its head registers (signoff/pending, lane:clocks), so the top's levels check stays
+open (top:levels); flat timing at SS (setup -34.3 ps at lane 2's shim input behind a 188 ps hold delay cell
+inside the lane, hold -7.0 ps from the switch to a request station), an own check that sign-off does not make; one
+whole `make signoff` from a clean checkout (run r7 ran through make from an empty build folder, but the flow changed
+during the run and the checks ran one by one, as its record says); release 1.0 and its hand-off views on the closing
+run. The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a
+passed page waits lets a map write through early (S28, a listed miss in tests/pending).
 
 ## Tools
 

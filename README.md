@@ -85,7 +85,8 @@ the record rows of the lane and the switch.
 
 Open: the lane's clock slew at its head registers (signoff/pending, lane:clocks), so the top's levels check stays
 open (top:levels); flat timing at SS (setup -34.3 ps at lane 2's shim input behind a 188 ps hold delay cell
-inside the lane, hold -7.0 ps from the switch to a request station), an own check that sign-off does not make; one
+inside the lane, hold -7.0 ps from the switch to a request station), an own check that sign-off does not make, listed in tests/pending;
+the top ECO stage's hold search, which found no endpoint under 5 ps while the scenes read -1.8 ps at FF (run r7); one
 whole `make signoff` from a clean checkout (run r7 ran through make from an empty build folder, but the flow changed
 during the run and the checks ran one by one, as its record says); release 1.0 and its hand-off views on the closing
 run. The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a

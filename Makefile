@@ -224,15 +224,22 @@ bump-sources: $(BUILD)/top/3_pdn.odb flow/bump_sources.tcl
 # on past a failed one; summary.txt then gives each step's verdict and log,
 # and the run fails if any step failed.
 signoff_logs := $(SIGNOFF_OUT)/logs
-signoff_steps := build lane switch top flat-timing-SS flat-timing-FF sensor-ir targets-lane targets-switch targets-top \
+# The partitions' sign-off runs go on beside the top's build, which reads
+# only their views; the later steps run one after another.
+signoff_first := build-partitions
+signoff_beside := build-top lane switch
+signoff_last := top flat-timing-SS flat-timing-FF sensor-ir targets-lane targets-switch targets-top \
   channel-use latency r4 scan-lane scan-switch scan-top
+signoff_steps := $(signoff_first) $(signoff_beside) $(signoff_last)
 
 .PHONY: signoff $(addprefix signoff-,$(signoff_steps))
 
 signoff:
 	@rm -rf $(signoff_logs) $(SIGNOFF_OUT)/summary.txt
 	@mkdir -p $(signoff_logs)
-	$(MAKE) -k -j1 $(addprefix signoff-,$(signoff_steps)) || true
+	$(MAKE) -k -j1 $(addprefix signoff-,$(signoff_first)) || true
+	$(MAKE) -k -j3 $(addprefix signoff-,$(signoff_beside)) || true
+	$(MAKE) -k -j1 $(addprefix signoff-,$(signoff_last)) || true
 	@for step in $(signoff_steps); do \
 	  cat $(signoff_logs)/$$step.line 2>/dev/null || echo "$$step FAIL: no verdict, the step did not run"; \
 	done > $(SIGNOFF_OUT)/summary.txt
@@ -248,12 +255,20 @@ signoff_step = echo "signoff step $(1)"; mkdir -p $(signoff_logs); \
   echo "$(1) $$status: $${verdict:-no verdict line}; log $(signoff_logs)/$(1).log" > $(signoff_logs)/$(1).line; \
   test $$status = pass
 
-# the two partitions build side by side (two runs of THREADS each), then the top
-signoff-build:
-	@$(call signoff_step,build,.,$(MAKE) --no-print-directory -k -j2 lane-final switch-final lane-abstract switch-abstract top-final)
+# the two partitions build side by side (two runs of THREADS each), then the
+# top beside their sign-off runs (SIGNOFF_JOBS cores each)
+signoff-build-partitions:
+	@$(call signoff_step,build-partitions,.,$(MAKE) --no-print-directory -k -j2 lane-final switch-final lane-abstract switch-abstract)
 
+signoff-build-top:
+	@$(call signoff_step,build-top,.,$(MAKE) --no-print-directory top-final)
+
+SIGNOFF_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff-lane signoff-switch signoff-top: signoff-%:
-	@$(call signoff_step,$*,^SIGNOFF,$(SIGNOFF) run signoff/$*.toml --out $(SIGNOFF_OUT)/$*)
+	@$(call signoff_step,$*,^SIGNOFF,$(SIGNOFF) run signoff/$*.toml -j $(if $(filter top,$*),$(SIGNOFF_TOP_JOBS),$(SIGNOFF_JOBS)) \
+	  $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$*)
 
 verdict_flat-timing-SS := ^(flat|Error)
 verdict_flat-timing-FF := ^(flat|Error)

@@ -222,10 +222,7 @@ if {[array exists partition_clock_means]} {
 # elsewhere: one of them does the work of three or four buffers at a port
 # input, where the buffers crowded the switch's pins
 repair_timing -setup -setup_margin 10
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold 5
 join_fences
 detailed_placement
 optimize_mirroring

@@ -224,6 +224,159 @@ proc split_loads {pins} {
   return $count
 }
 
+# the clock leaves over the clock's slew limit. Sign-off holds clock pins to
+# 60 ps at TT; here the slow corner reads them, whose slew is the larger on
+# these wire-bound leaves (run r7's lane: 77.6 ps at SS where TT read 74.1),
+# against 55 ps. Returns the leaf nets, each with its worst pin's slew
+set clock_slew_limit 55.0
+proc clock_leaf_misses {} {
+  global clock_slew_limit
+  set misses {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $pin $property])}]
+      }
+    }
+    if {$worst > $clock_slew_limit} {
+      lappend misses [list $net $worst]
+    }
+  }
+  return $misses
+}
+
+# a clock leaf over the limit is split among copies of its buffer, each fed
+# from the buffer's own input net, so that every register keeps the tree's
+# depth. The loads are grouped by their side of each sram that lies within
+# their bounding box: run r7's lane clocked eight head registers at 74.1 ps
+# on a leaf whose loads lay on both sides of an sram column, and whose route
+# ran 87 um around the column's south end to a register 17 um from the
+# buffer. A leaf that no sram divides is halved across its longer side. The
+# group nearest the buffer stays on it; each other group gets a copy at its
+# centre
+proc split_clock_leaves {misses} {
+  global round
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set count 0
+  foreach miss $misses {
+    lassign $miss net worst
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2
+        || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      puts "eco: clock leaf [$net getName] at [format %.1f $worst] ps left as it is: no buffer of its own drives it"
+      continue
+    }
+    set places {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set groups [dict create]
+    foreach iterm $loads place $places {
+      lassign $place x y
+      set key ""
+      foreach box $macros {
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        if {$x < [$box xMin]} {
+          append key w
+        } elseif {$x > [$box xMax]} {
+          append key e
+        } elseif {$y < [$box yMin]} {
+          append key s
+        } else {
+          append key n
+        }
+      }
+      dict lappend groups $key [list $iterm $x $y]
+    }
+    if {[dict size $groups] < 2} {
+      set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+      set middle [expr {$axis == 1 ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+      set groups [dict create]
+      foreach iterm $loads place $places {
+        lassign $place x y
+        dict lappend groups [expr {[lindex $place [expr {$axis - 1}]] < $middle}] [list $iterm $x $y]
+      }
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set nearest ""
+    set distance 1e30
+    set centres [dict create]
+    dict for {key members} $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+      dict set centres $key [list $x $y]
+      set span [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$span < $distance} {
+        set distance $span
+        set nearest $key
+      }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {key members} $groups {
+      if {$key eq $nearest} {
+        continue
+      }
+      set name eco_clock_${round}_$count
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      set leaf [odb::dbNet_create $block ${name}_net]
+      $leaf setSigType CLOCK
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+        }
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isOutputSignal]} {
+          [$copy findITerm [[$iterm getMTerm] getName]] connect $leaf
+        }
+      }
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      lassign [dict get $centres $key] x y
+      $copy setLocation [expr {int($x)}] [expr {int($y)}]
+      $copy setPlacementStatus PLACED
+      puts "eco: $name ([[$driver getMaster] getName]) takes [llength $members] of the [llength $loads] loads of clock leaf\
+        [$net getName] ([format %.1f $worst] ps) at ([format %.2f [expr {$x / double($dbu)}]], [format %.2f [expr {$y / double($dbu)}]]) um"
+      incr count
+    }
+  }
+  return $count
+}
+
 set before [unrouted]
 if {[llength $before]} {
   error "eco round $round: [llength $before] nets without wires in the routed database: [lrange $before 0 9]"
@@ -237,8 +390,10 @@ read_constraints
 set_propagated_clock [all_clocks]
 report_stage eco_routed_$round
 lassign [misses] electrical setup hold
-puts "eco round $round, extracted: $electrical slew and capacitance pins, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
-if {$electrical == 0 && $setup >= 5 && $hold >= 5} {
+set clock_leaves [clock_leaf_misses]
+puts "eco round $round, extracted: $electrical slew and capacitance pins, [llength $clock_leaves] clock leaves over\
+  $clock_slew_limit ps, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
+if {$electrical == 0 && ![llength $clock_leaves] && $setup >= 5 && $hold >= 5} {
   outcome clean
   exit
 }
@@ -278,14 +433,22 @@ if {$electrical} {
     set hold 1e9
   }
 }
+
+# clock leaves are split in the first round only, so that the later rounds
+# repair the timing that the new leaves give
+if {[llength $clock_leaves] && $round == 1} {
+  set copies [split_clock_leaves $clock_leaves]
+  if {$copies} {
+    puts "eco round $round: $copies clock buffer copies, timing repair left to the next round"
+    set setup 1e9
+    set hold 1e9
+  }
+}
 if {$setup < 5} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {$hold < 5} {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-  unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin 5 -skip_buffer_removal
-  set_dont_use $delay_cells
+  repair_hold 5 -skip_buffer_removal
 
   # endpoints that the hold repair leaves short (RSZ-0064; in run r6's lane
   # the input registers behind in0_valid and in1_block, where setup had

@@ -69,10 +69,7 @@ repair_routed_design design
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin 5
-set_dont_use $delay_cells
+repair_hold 5
 global_route -start_incremental
 join_fences
 detailed_placement

@@ -69,3 +69,33 @@ proc report_stage {stage} {
   close $summary
   puts [exec cat $reports/${stage}_summary.txt]
 }
+
+# hold repair with the kit's delay cells, which the platform's *xp* bars
+# elsewhere. A partition's input ports keep their nets free of delay cells:
+# such a cell's delay follows the slew of the top's driver, which the
+# partition's timing views do not carry. In run r7 a HB4xp67 between lane 2's
+# shim input and its port buffer took 122 ps in the lane alone and 188 ps
+# behind the top's repeaters in flat timing at SS (setup -34.3 ps). Held, the
+# port net leaves the delay to the cells behind the port buffer, whose input
+# the buffer shields
+proc repair_hold {margin args} {
+  set held {}
+  if {![array exists ::partition_clock_means]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set net [$bterm getNet]
+      if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+    puts "hold repair: [llength $held] input port nets held"
+  }
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$args
+  set_dont_use $delay_cells
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}

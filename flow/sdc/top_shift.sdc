@@ -19,6 +19,19 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fom_tvsensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fom_tvsensor]
 
+# the partitions' timing views hold one arc from the clock to each output,
+# the latest (write_timing_model writes no early arc): in run r7 the
+# switch's view gave req_instance[5] 307.3 ps at SS, where the earliest path
+# took 292.5 ps underated, 5% less (flat timing, hold -7.0 ps to
+# g_station[1].u_request_station where the top alone read +6.3 ps). Their
+# early derate is 0.95 x 0.95, so that hold on their outputs keeps that 5%.
+# Flat timing reads the partitions' netlists, in which the views' cells are
+# absent
+set partition_views [get_lib_cells -quiet {*/fom_lane */fom_switch}]
+if {[llength $partition_views]} {
+  set_timing_derate -early 0.90 -cell_delay $partition_views
+}
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]

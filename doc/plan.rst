@@ -399,7 +399,13 @@ that fed them. A buffer fed from above its leaf's own net therefore stands besid
 net already reaches (-9.0 to +26.4 ps at the tree stage on run r4's placement). Tree leaves hold at most 12
 registers within 30 um. The lane's head registers behind their clock gates lie far apart, and their leaves still
 see up to 75 ps of clock slew at TT (run r4b). Smaller leaves did not help, because the builder does not hold the
-diameter below a clock gate (8 within 20 um gave 102.9 ps in run r5).
+diameter below a clock gate (8 within 20 um gave 102.9 ps in run r5). In run r7 the last 74.1 ps sat on one leaf of
+nine head registers whose loads lay on both sides of an SRAM column, and its route ran 87 um round the column's south
+end to a register 17 um from the leaf's buffer. The ECO stage therefore measures every clock leaf on the routed
+extraction and splits a leaf over 55 ps at SS (sign-off's limit is 60 ps at TT, and these wires read 74.1 ps at TT
+against 77.6 ps at SS) among copies of its buffer. Each copy is fed from the buffer's own input, so that
+the tree's depth stays, and takes the loads on one side of each SRAM within the leaf's bounding box. A leaf that no
+SRAM divides is halved across its longer side. On run r7's routed lane the step found 6 leaves and placed 8 copies.
 
 At the top, ``clk`` has a trunk of its own, laid out along the channels. Its port stands at the south end of channel
 V1, and the trunk rises through V1 to C_H, where it divides: east along C_H past the clock pins on the north edges of
@@ -816,3 +822,13 @@ met setup by 18.3 ps at SS (run x3).
    * - every other port
      - 0.60
      - the top's station or register takes the other 0.4 ns
+
+A partition's timing view holds one arc from its clock to each output, and write_timing_model writes the latest. In
+run r7 the switch's view gave ``req_instance[5]`` 307.3 ps at SS, where the earliest path took 292.5 ps before
+derating, 5% less, and flat timing found hold -7.0 ps at a request station where the top's own timing read +6.3 ps.
+The top's constraints therefore derate the views' arcs to 0.90 on early paths (0.95 for on-chip variation and 0.95
+for the missing early arc) and keep 1.05 on late paths. A view's setup and hold arcs at an input count with the slew
+of the partition's own session, while a delay cell's delay follows the slew at its input. In run r7 a HB4xp67
+between lane 2's shim input and its port buffer took 122 ps in the lane and 188 ps behind the top's repeaters, and
+flat timing missed setup by 34.3 ps there at SS. A partition's hold repair therefore leaves the nets of its input
+ports alone, and its delay cells stand behind the port buffers, which shield them from the top's slew.

@@ -456,10 +456,21 @@ if {$hold < 5} {
   # most, where setup has 40 ps to spare
   set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_$primary_tag] 0]
   for {set pass 1} {$pass <= 2} {incr pass} {
-    set pins {}
-    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -slack_max 5] {
-      lappend pins [get_property $path endpoint]
+    # find_timing_paths searches the first scene only, which left run r7's
+    # top at -1.8 ps at FF through three rounds; each scene's report is read
+    set names {}
+    foreach scene $scenes {
+      set report $reports/eco_hold_${round}_${pass}_$scene.rpt
+      report_checks -path_delay min -scenes $scene -group_path_count 1000 -slack_max 5 -format end > $report
+      set file [open $report]
+      foreach line [split [read $file] "\n"] {
+        if {[regexp {^(\S+) \(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $line match name]} {
+          lappend names $name
+        }
+      }
+      close $file
     }
+    set pins [get_pins -quiet [lsort -unique $names]]
     set inserted 0
     foreach pin $pins {
       if {[get_property $pin slack_min] >= 5 || [get_property $pin slack_max] < 40} {

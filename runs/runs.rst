@@ -414,7 +414,7 @@ area including macros.
      - synthesis to global route (commit b7290c9) and detailed route (2dedba4) from an empty build folder through make, ECO stage in three rounds, final database, GDS, views, sign-off run with --record
      - +7.1 (sign-off)
      - 0
-     - +4.5 (sign-off)
+     - +4.5 (FF, sign-off); +20.3 at SS
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded
@@ -424,7 +424,7 @@ area including macros.
      - synthesis to global route (commit b7290c9) and detailed route (2dedba4) from an empty build folder through make, ECO stage in three rounds with one split net, final database, GDS, views, sign-off run with --record
      - +5.4 (sign-off)
      - 0
-     - +2.1 (sign-off)
+     - +2.1 (FF, sign-off); +19.5 at SS
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded
@@ -434,7 +434,7 @@ area including macros.
      - synthesis (commit 2dedba4's tree, synthesis scripts as at b7290c9), floorplan to final stage at 79a9b3c on the partitions' r7 views, ECO stage in three rounds, sign-off run with --record
      - +26.0 (sign-off); -34.3 in flat timing
      - 0
-     - +0.6 (sign-off); -7.0 at SS in flat timing
+     - +0.6 (FF, sign-off); +6.3 at SS; -7.0 at SS in flat timing
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded

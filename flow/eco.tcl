@@ -3,12 +3,13 @@ source $::env(FLOW_DIR)/load.tcl
 # the routed database repaired on its own extracted wires in rounds: slew and
 # capacitance, setup, then hold at both corners, each round on the extraction
 # of the last round's routes, until a round's extraction shows no miss or the
-# third round has run. Each step runs in an OpenROAD session of its own
+# fourth round has run. A round that splits nets or clock leaves leaves the
+# timing to the next, and run r7's lane needed three rounds of timing repair. Each step runs in an OpenROAD session of its own
 # (eco_repair.tcl, eco_route.tcl): extraction rewrites every wire in memory
 # and drops the router's patches, after which the detailed router saw a
 # million violations, and a detailed route that stopped on DRT-1231 and was
 # run again in the same session left 277 shorts on the lane in run r5
-set rounds 3
+set rounds 4
 set attempts 4
 proc session {script {environment {}}} {
   foreach {name value} $environment {

@@ -6,9 +6,9 @@ four placed copies of the lane partition (fom_lane), one switch partition (fom_s
 thermal-voltage sensor (fom_tvsensor), each a hard macro of its own. The top runs at 1.0 GHz on ``clk`` and at 400 MHz
 on ``hclk``. Its ports and registers are specified in the Interface document and its structure in the design plan.
 
-Figures below name the run that produced them. They are all from run r3, the first run that took every level to a
-routed, filled database and a GDS, and which is not signed off (see the README and the run records). The closure run
-will replace them, so each figure appears once, in a table with a run column.
+Figures below name the run that produced them. Most come from run r7, which rebuilt every level from synthesis in an
+empty build folder and in which only the switch signs off (see the README and the run records). Figures that run r7
+did not measure stay those of run r3, the first run that took every level to a routed, filled database and a GDS.
 
 Hand-off views
 --------------
@@ -36,6 +36,9 @@ that cannot be read fails the target. The views are not committed.
      - ``L/fom_L_SS.lib``, ``_TT``, ``_FF``
      - write_timing_model on the routed database with its extracted parasitics, one corner a session, from the
        functional constraints without driving cells. The top's model is written on the partitions' own models.
+       write_timing_model writes only the latest clock-to-output arc, so the top's constraints derate the
+       partitions' views to 0.90 on early paths and 1.05 on late paths. In run r7 the switch's view gave
+       ``req_instance[5]`` 307.3 ps at SS, where the earliest path took 292.5 ps before derating.
    * - Netlist
      - ``L/fom_L.v``, ``L/fom_L.pg.v``
      - The final stage's netlist, and one with supply pins. Both contain the fill and tap cells.
@@ -86,8 +89,34 @@ Liberty and GDS, on an SDC naming a missing port and on a SPEF of renamed nets.
      - -21.9 / -72.0
      - r3
 
-The worst setup slack of each level agrees with its sign-off run in run r3. Hold at the fast corner is not part of
-the read-back, and sign-off's figures for it are under Open items.
+Run r7 wrote no hand-off views, so the read-back above is that of run r3, in which the worst setup slack of each
+level agreed with its sign-off run. Hold at the fast corner is not part of the read-back. Sign-off of run r7 gives
+these worst slacks in the functional mode, the top's on the partitions' views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 20 20 20
+
+   * - Level
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at FF (ps)
+     - Run
+   * - lane
+     - +7.1
+     - +20.3
+     - +4.5
+     - r7
+   * - switch
+     - +5.4
+     - +19.5
+     - +2.1
+     - r7
+   * - top
+     - +26.0
+     - +6.3
+     - +0.6
+     - r7
 
 Outline and pins
 ----------------
@@ -109,25 +138,25 @@ Every macro is placed without rotation. The partitions and the sensor stand at f
      -
      - M2 to M7
      - M9
-     - r3
+     - r7
    * - fom_lane
      - 132.84 x 115.56
      - u_lane0 (17.280, 12.960), u_lane1 (6.480, 140.400), u_lane2 (304.560, 12.960), u_lane3 (160.992, 12.960)
      - M2 to M6
      - M6
-     - r3
+     - r7
    * - fom_switch
      - 98.28 x 98.28
      - u_switch (191.952, 140.352)
      - M2 to M6
      - M6
-     - r3
+     - r7
    * - fom_tvsensor
      - 24.00 x 18.00
      - u_sensor (163.824, 152.352)
      - none
      - M5
-     - r3
+     - r7
 
 M8 and M9 carry only the top's power grid. The top's pins lie on M4 and M6 on its west and east edges and on M5 and
 M7 on its north and south edges. Spans are fractions of the edge from its south or west end.
@@ -146,22 +175,22 @@ M7 on its north and south edges. Spans are fractions of the edge from its south 
        (0.42 to 0.52), ``shim2_*``, ``shim3_*`` (0.62 to 0.90)
      - M4, M6
      - 1,072
-     - r3
+     - r7
    * - east
      - ``odu_mfs``, ``odu_valid``, ``odu_block`` (0.55 to 0.95)
      - M4, M6
      - 1,073
-     - r3
+     - r7
    * - north
      - AHB-Lite slave and ``irq`` (0.50 to 0.95)
      - M5, M7
      - 116
-     - r3
+     - r7
    * - south
      - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - M5, M7
      - 48
-     - r3
+     - r7
 
 The shim ports of each lane face that lane's input pins or the channel that leads to them, which is why the instance
 order along the west edge is not numeric. The partitions' own pins are listed in their abstracts and placed as the
@@ -204,47 +233,53 @@ so that the registers of every level have about the same mean arrival. The chip'
      - FF (ps)
      - Run
    * - ``clk`` at the top's registers, mean (min to max)
-     - 673.5 (596.8 to 975.6)
-     - 436.4 (383.3 to 618.6)
-     - r3
+     - 525.2 (494.9 to 676.1)
+     - 316.9 (299.4 to 389.5)
+     - r7
    * - ``clk`` at the clock pins of u_lane0, u_lane1, u_lane2, u_lane3, u_switch
-     - 471.2, 449.1, 470.5, 393.4, 503.2
-     - 323.7, 309.6, 321.4, 259.2, 343.7
-     - r3
+     - 230.7, 253.4, 297.9, 243.7, 330.8
+     - 159.6, 178.4, 215.7, 173.1, 223.9
+     - r7
    * - their registers' mean against the top's registers' mean
-     - +84.3, +62.3, +88.2, +6.7, +25.6
-     - +62.6, +48.6, +63.3, -1.7, +27.3
-     - r3
+     - -17.2, +5.4, +49.7, -4.2, -3.1
+     - +10.5, +29.3, +66.5, +24.1, +28.8
+     - r7
    * - spread of ``clk`` over the registers of every level
-     - 378.8
-     - 235.3
-     - r3
-   * - lane, its clock pin to its registers (timing model, min to max)
-     - 225.9 to 388.3
-     - 143.2 to 275.2
-     - r3
-   * - switch, ``clk`` pin to its registers (timing model)
-     - 163.3 to 217.8
-     - 101.8 to 148.2
-     - r3
-   * - switch, ``hclk`` pin to its registers (timing model)
-     - 48.8 to 56.0
-     - 30.7 to 36.1
-     - r3
-   * - ``hclk`` at the top's registers behind each load
-     - 143, 161
-     - open (not reported)
-     - r3
-   * - ``sclk`` at the sensor's ``clk`` pin
-     - 975.6 (late)
-     - 528.3 (early)
-     - r3
+     - 203.6
+     - 114.2
+     - r7
+   * - lane, its clock pin to its registers (timing view, min to max, with the view's mean)
+     - 242.9 to 328.2 (279.6)
+     - 159.0 to 214.5 (181.5)
+     - r7
+   * - switch, ``clk`` pin to its registers (timing view)
+     - 164.9 to 243.2 (192.2)
+     - 106.5 to 178.8 (131.2)
+     - r7
+   * - switch, ``hclk`` pin to its registers (timing view)
+     - 50.1 to 57.0 (53.9)
+     - 31.2 to 36.6 (34.3)
+     - r7
+   * - port registers, worst offset from their level's mean on ``clk`` (func), lane, switch, top
+     - 28.0, 43.5, 6.9
+     - 19.2, 42.7, 7.0
+     - r7
+   * - ``hclk`` at the top's registers, mean
+     - 134.7
+     - 76.3
+     - r7
+   * - ``sclk`` at the sensor's ``clk`` pin, early to late
+     - 584.5 to 676.1
+     - 339.4 to 389.5
+     - r7
 
-The arrivals at the top come from the flat timing of run r3, with extracted parasitics at every level. The partition
-rows are the rising-edge clock tree paths of the hand-off timing models. The ``hclk`` and ``sclk`` rows come from the
-top's clock-tree stage and its final clock report. The top's own timing model gives clock tree paths whose minimum
-exceeds its maximum (535.4 and 418.0 ps at SS), so the top's latency is taken from the table above and not from its
-model.
+The arrivals at the top come from the flat timing of run r7 on sign-off's netlists and extraction of every level. The
+flat timing counts the sensor's clock pin among the top's registers, and it is their latest. The partition rows are
+the rising-edge clock tree paths of the partitions' timing views of run r7, with which the top was built, and the mean
+clock arrival that each view carries beside its Liberty. The port register and ``hclk`` rows come from sign-off's
+clock check of each level, which limits the port registers' offset to 50 ps, and the ``sclk`` row from the top's flat
+timing. The top's own timing model of run r3 gives clock tree paths whose minimum exceeds its maximum (535.4 and 418.0
+ps at SS), so the top's latency is taken from the table above and not from its model.
 
 Resets
 ------
@@ -302,43 +337,51 @@ partition pin. The sensor's supply pins may see at most 1.0% from the bumps.
      - Source
      - Run
    * - lane, each of four
-     - 91.2
-     - 130
+     - 91.7
+     - 131
      - drop analysis estimate
-     - r3
+     - r7
    * - switch
-     - 53.9
-     - 77
+     - 57.0
+     - 81
      - drop analysis estimate
-     - r3
+     - r7
    * - top's cells and the sensor
-     - 24.3
-     - 35
+     - 27.8
+     - 40
      - drop analysis estimate
-     - r3
+     - r7
    * - whole macro
-     - 443.1
-     - 633.1
+     - 451.6
+     - 645.2
      - drop analysis estimate
-     - r3
+     - r7
    * - sensor
      - 1.2
      - 1.7
      - requirement
      -
    * - lane, bench workload
-     - 55.7
-     - 80
+     - 55.3
+     - 79
      - sign-off power
-     - r3
+     - r7
    * - switch, bench workload
-     - 27.6
-     - 39
+     - 28.5
+     - 41
      - sign-off power
-     - r3
+     - r7
+   * - whole macro, bench workload
+     - 266.1
+     - 380
+     - sign-off power
+     - r7
 
 The currents are the power divided by 0.70 V. The estimate counts 3 mW per 128x64 SRAM and 1 mW per 32x46 SRAM, as
 the requirements set, plus report_power of the logic at TT with every input toggling 0.4 times a ``clk`` cycle.
+Sign-off's figure for the whole macro counts each partition with the power of its own sign-off run and the sensor
+with the 1.2 mW of its Liberty. Sign-off takes the SRAMs' and the sensor's power from their views, so its power and
+drop figures are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -351,32 +394,42 @@ the requirements set, plus report_power of the logic at TT with every input togg
      - Run
    * - lane, worst rail
      - 0.5%
-     - 0.276% (1.93 mV), sign-off
+     - VDD 0.446% (3.12 mV), sign-off
      - met
-     - r3
+     - r7
    * - switch, worst rail
      - 0.5%
-     - 0.373% (2.61 mV), sign-off
+     - VSS 0.350% (2.45 mV), sign-off
      - met
-     - r3
+     - r7
    * - top, worst rail
      - 2.0%
-     - VSS 6.11% (42.8 mV) at a clock buffer in channel C_H, sign-off
-     - missed
-     - r3
+     - VSS 1.72% (12.1 mV) at u_lane1, sign-off
+     - met
+     - r7
+   * - top and lane added, each rail
+     - 2.5%
+     - VDD 2.00%, VSS 2.10%, sign-off
+     - met
+     - r7
    * - top, own drop analysis (estimate)
      - 2.0%
-     - VDD 1.34%, VSS 16.44%
-     - missed
-     - r3
+     - VDD 1.30%, VSS 1.36%
+     - met
+     - r7
    * - sensor's supply pins (estimate)
      - 1.0%
-     - VDD 0.765%, VSS 0.608%
+     - VDD 0.824%, VSS 0.604%
      - met
-     - r3
+     - r7
+
+The added row is the top's worst drop on each rail (VDD 1.56%, VSS 1.72%) plus the lane's own (VDD 0.446%, VSS
+0.376%). The lane drops more than the switch on both rails, so the sum bounds the drop at any cell of the macro.
 
 The own analysis (``make sensor-ir``) leaves the partitions' pins out and spreads each partition's power over the
-vias on its M6 pins. Its VSS figure over the top disagrees with sign-off's, and neither has been analysed yet.
+vias on its M6 pins. Its figures over the top lie below sign-off's, whose worst point on each rail is at u_lane1,
+where sign-off draws the partition's whole current from the middle of each supply pin (design plan, section Power
+grid).
 
 Port budgets
 ------------
@@ -448,8 +501,59 @@ register the remaining 0.4 ns, except where the top adds wire to the requirement
 
 Shift mode runs every clock at 10 ns and gives every port 30% of that period. Minimum delays are zero throughout.
 Drivers are BUFx4 and loads 10 fF at every level. The derivation of the partition budgets is in the design plan,
-section Budgets, which the hand-off carries. In run r3 the lane misses its shim inputs by 0.1 ps, and the top its shim
-inputs by 5.9 ps and the framer output ``odu_block[494]`` by 57.0 ps (see Open items).
+section Budgets, which the hand-off carries.
+
+Sign-off times each partition against its own budgets, and the top on the partitions' views. Flat timing reads the
+netlists and extraction of every level together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 44 12 14
+
+   * - Level
+     - Ports
+     - Worst path at SS, func
+     - Slack (ps)
+     - Run
+   * - lane
+     - inputs
+     - ``in0_block[96]`` to its input register
+     - +7.1
+     - r7
+   * - lane
+     - outputs
+     - a calendar register to ``scan_out[1]``
+     - +101.3
+     - r7
+   * - switch
+     - inputs
+     - ``rd_block[838]`` to its crossbar register
+     - +5.4
+     - r7
+   * - switch
+     - outputs
+     - ``odu_block[154]``
+     - +34.4
+     - r7
+   * - top
+     - inputs
+     - ``shim4_block[102]`` to u_lane2's pin ``in0_block[102]``
+     - +26.0
+     - r7
+   * - top
+     - outputs
+     - u_switch's pin ``odu_block[154]`` to ``odu_block[154]``
+     - +65.0
+     - r7
+   * - flat timing
+     - top inputs
+     - ``shim4_block[32]`` to its input register in u_lane2
+     - -34.3
+     - r7
+
+Every port path meets its budget in sign-off. Flat timing misses lane 2's shim input ``shim4_block[32]`` by 34.3 ps
+(see Open items). Its path runs through five BUFx12f repeaters (235 ps) and then a HB4xp67 hold delay cell of 188 ps
+inside the lane, and the lane's tree clocks the input register 41.7 ps before the input's reference.
 
 Scan
 ----
@@ -470,32 +574,32 @@ the shift select of every scan flop and the test enable of every clock gate. No 
    * - 4L to 4L+3 (L = 0 to 3)
      - lane L
      - ``clk``
-     - 1,857, 1,857, 1,857, 1,856
-     - r3
+     - 1,877, 1,877, 1,877, 1,874
+     - r7
    * - 16 to 18
      - switch
      - ``clk``
-     - 1,307, 1,307, 1,306
-     - r3
+     - 1,312, 1,312, 1,310
+     - r7
    * - 19
      - switch
      - ``hclk``
      - 20
-     - r3
+     - r7
    * - 20
      - top
      - ``clk``
-     - 2,200
-     - r3
+     - 2,206
+     - r7
    * - 21
      - top
      - ``hclk``
      - 104
-     - r3
+     - r7
 
-Chain K runs from ``scan_in[K]`` to ``scan_out[K]``. The longest chain, 20, takes 2,200 shift cycles (22 us at
-10 ns). The own scan shift simulation passed through every chain of the final netlists in run r3 (5,632 bits at the
-top, through the partitions' netlists).
+Chain K runs from ``scan_in[K]`` to ``scan_out[K]``. The longest chain, 20, takes 2,206 shift cycles (22 us at
+10 ns). The own scan shift simulation passed through every chain of sign-off's netlists in run r7, with 5,632 bits
+checked at the top through the partitions' netlists and 1,024 bits on each partition's own netlist.
 
 Sensor
 ------
@@ -520,39 +624,43 @@ width and 60% of its height (175.824, 161.352 um), in orientation R0. Its pins l
      - the inputs change on the falling edge of ``sclk`` (setup multicycle 4, hold 7 ``clk`` cycles), and code and
        done are sampled three ``clk`` cycles after the rising edge (setup multicycle 3, hold 2)
 
-In run r3 the only M1 to M5 wires over the sensor are those of its own 17 signal nets, on M5 from the south edge to
-their pins, by a query of the top's final DEF. The chip's routing above the macro must keep the sensor clear on M1 to
-M5 too, which the top's abstract ensures, since it obstructs every layer.
+In run r7 the sensor's own 17 signal nets run on M5 from its south edge to their pins, by a query of the top's final
+DEF. Six other nets of the top, five of them in read station 0, also run M5 wire 0.11 to 1.26 um into the open band
+along the south edge and go up to M6 there. The requirements allow no signal routing over the sensor on M1 to M5, so
+these wires stand under Open items. The chip's routing above the macro must keep the sensor clear on M1 to M5 too,
+which the top's abstract ensures, since it obstructs every layer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 14 14 12 14
+   :widths: 40 12 16 16 16
 
    * - Sensor interface in flat timing
      - Limit
-     - Worst slack (ps)
-     - State
+     - SS, worst slack (ps)
+     - FF, worst slack (ps)
      - Run
-   * - setup from the sensor, SS
+   * - setup from the sensor
      - 0
-     - +310.5
-     - met
-     - r3
-   * - hold from the sensor, FF
+     - +530.1
+     - +644.1
+     - r7
+   * - hold from the sensor
      - 0
-     - +1,956.0
-     - met
-     - r3
-   * - setup to the sensor, FF
+     - +1,931.5
+     - +1,866.8
+     - r7
+   * - setup to the sensor
      - 0
-     - +3,722.4
-     - met
-     - r3
-   * - hold to the sensor, SS
+     - +3,510.6
+     - +3,583.1
+     - r7
+   * - hold to the sensor
      - 0
-     - +3,704.7
-     - met
-     - r3
+     - +3,805.2
+     - +3,857.4
+     - r7
+
+The interface is met at both corners in run r7.
 
 The project writes the sensor's views from the requirements' figures, and the analog team's views will replace them.
 
@@ -586,38 +694,44 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand in run r3 and are listed with their figures in the sign-off pending list.
+These items stand after run r7. The lane's clock slew and the top's levels check are listed in the sign-off pending
+list, and flat timing and case S28 in the list of pending tests.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 58 12
+   :widths: 24 60 16
 
    * - Item
      - Figure
      - Run
-   * - top timing, func
-     - setup -5.9 ps at SS (shim input of lane 2), output setup -57.0 ps (``odu_block[494]``), hold -21.9 ps at SS
-       and -30.6 ps at FF (453 endpoints)
-     - r3
-   * - top timing, shift
-     - hold -71.0 ps at SS on ``rst_n`` to the first synchronizer stage
-     - r3
-   * - partition timing
-     - lane setup -0.1 ps and hold -7.6 ps at FF (68 input port registers), switch output setup -5.6 ps
-     - r3
-   * - slew
-     - lane 0.806 ns worst, switch 0.330 ns, top 0.380 ns, against 0.32 ns
-     - r3
-   * - top static drop
-     - VSS 6.11% against 2.0%
-     - r3
-   * - top DRC and LVS
-     - a VDD short between lane 0 and lane 1, and 77 rule misses
-     - r3
-   * - top build
-     - no ECO stage, and the top was placed and routed with the partitions' clock-tree views, whose abstracts differ
-       from the hand-off abstracts in their obstructions
-     - r3
+   * - lane clock slew
+     - 74.1 ps at TT at 8 head-register pins of ``g_instance[1].g_bank[1].u_queue.g_head[4]``, against 60 ps. The
+       lane's sign-off run ends SIGNOFF OPEN on it alone.
+     - r7
+   * - top levels check
+     - open while the lane's own sign-off run ends SIGNOFF OPEN. The switch's ends SIGNOFF PASS.
+     - r7
+   * - flat timing at SS
+     - setup -34.3 ps at lane 2's shim input ``shim4_block[32]``, and hold -7.0 ps from ``u_switch/req_instance[5]``
+       to ``g_station[1].u_request_station``. Sign-off on the partitions' views meets both, and flat timing at FF
+       meets hold by 0.6 ps.
+     - r7
+   * - M5 wires over the sensor
+     - six nets of the top run M5 wire 0.11 to 1.26 um into the sensor's open south band of 1.4 um and go up to M6
+       there. The requirements allow no signal routing over the sensor on M1 to M5.
+     - r7
+   * - move rule limit
+     - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
+       (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).
+     - bench, test=workload
+   * - ``hresetn`` while a passed page waits
+     - a pulse of two ``hclk`` cycles lets the next map write through with OKAY and no wait state onto the page about
+       to become active, at queue depths 12, 25 and 32. Pulses of four and eight cycles pass. The case is a listed
+       miss (design review, case S28).
+     - R10 bench, test=bus_reset_pass
+   * - hand-off views
+     - not written from run r7, so the read-back figures are run r3's
+     - r7
    * - SRAM layout
      - the kit's fakeregfile SRAMs have no layout, so their cells are empty in every GDS
      -
@@ -627,3 +741,7 @@ These items stand in run r3 and are listed with their figures in the sign-off pe
    * - capture mode
      - no SDC constrains scan capture. Shift and functional modes only.
      -
+
+The flow of commit acbdb82 addresses the first three items. Its ECO stage splits a clock leaf over 55 ps at SS among
+copies of its buffer, the partitions keep the nets of their input ports free of hold delay cells, and the top's
+constraints derate the partitions' timing views to 0.90 on early paths. Run r8 measures it.

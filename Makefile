@@ -224,13 +224,15 @@ bump-sources: $(BUILD)/top/3_pdn.odb flow/bump_sources.tcl
 # on past a failed one; summary.txt then gives each step's verdict and log,
 # and the run fails if any step failed.
 signoff_logs := $(SIGNOFF_OUT)/logs
-# The partitions' sign-off runs go on beside the top's build, which reads
-# only their views; the later steps run one after another.
+# The steps run in four groups, each side by side: the partitions' sign-off
+# runs go on beside the top's build, which reads only their views, and the
+# checks on the top's final database beside its sign-off run; flat timing and
+# the top's scan flush read that run's netlist and extraction.
 signoff_first := build-partitions
-signoff_beside := build-top lane switch
-signoff_last := top flat-timing-SS flat-timing-FF sensor-ir targets-lane targets-switch targets-top \
-  channel-use latency r4 scan-lane scan-switch scan-top
-signoff_steps := $(signoff_first) $(signoff_beside) $(signoff_last)
+signoff_second := build-top lane switch latency r4
+signoff_third := top sensor-ir targets-lane targets-switch targets-top channel-use scan-lane scan-switch
+signoff_last := flat-timing-SS flat-timing-FF scan-top
+signoff_steps := $(signoff_first) $(signoff_second) $(signoff_third) $(signoff_last)
 
 .PHONY: signoff $(addprefix signoff-,$(signoff_steps))
 
@@ -238,8 +240,9 @@ signoff:
 	@rm -rf $(signoff_logs) $(SIGNOFF_OUT)/summary.txt
 	@mkdir -p $(signoff_logs)
 	$(MAKE) -k -j1 $(addprefix signoff-,$(signoff_first)) || true
-	$(MAKE) -k -j3 $(addprefix signoff-,$(signoff_beside)) || true
-	$(MAKE) -k -j1 $(addprefix signoff-,$(signoff_last)) || true
+	$(MAKE) -k -j5 $(addprefix signoff-,$(signoff_second)) || true
+	$(MAKE) -k -j4 $(addprefix signoff-,$(signoff_third)) || true
+	$(MAKE) -k -j3 $(addprefix signoff-,$(signoff_last)) || true
 	@for step in $(signoff_steps); do \
 	  cat $(signoff_logs)/$$step.line 2>/dev/null || echo "$$step FAIL: no verdict, the step did not run"; \
 	done > $(SIGNOFF_OUT)/summary.txt

@@ -59,7 +59,8 @@ scripts_cts := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/clock_tree.tcl
   flow/clock_alignment.tcl
 scripts_groute := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/global_route.tcl
 scripts_route := flow/load.tcl flow/detail_route.tcl flow/route_retry.tcl
-scripts_eco := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl
+scripts_eco := flow/load.tcl flow/scenes.tcl flow/fences.tcl flow/eco.tcl flow/eco_repair.tcl flow/eco_route.tcl \
+  flow/eco_electrical.tcl
 scripts_final := flow/load.tcl flow/scenes.tcl flow/final.tcl flow/stream_gds.py flow/layout_image.py
 
 inputs_lane := flow/platform.tcl flow/lane/settings.tcl flow/lane/floorplan.tcl flow/pdn_partition.tcl flow/sdc/clock_arrival.tcl \

@@ -54,6 +54,7 @@ write_db $build/9_eco.odb
 
 for {set round 1} {$round <= $rounds} {incr round} {
   extract $build/9_eco.odb $build/9_eco.spef
+  exec env CORNER=FF ECO_ROUND=$round [info nameofexecutable] -no_init -exit $::env(FLOW_DIR)/eco_electrical.tcl >@ stdout 2>@ stderr
   file delete $build/eco_status.txt
   session eco_repair.tcl [list ECO_ROUND $round]
   set outcome [status]

@@ -90,7 +90,27 @@ proc misses {} {
     set hold [expr {min($hold, [sta::time_sta_ui [sta::worst_slack_scene $scene min]])}]
   }
   set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  incr electrical [llength [fast_corner_pins]]
   return [list $electrical $setup $hold]
+}
+
+# the pins over their slew or capacitance limit at the fast corner, from the
+# session of its own that eco.tcl runs ahead of this round
+proc fast_corner_pins {} {
+  global reports round
+  set report $reports/eco_electrical_${round}_FF.rpt
+  if {![file exists $report]} {
+    error "no fast-corner electrical report $report"
+  }
+  set file [open $report]
+  set pins {}
+  foreach line [split [read $file] "\n"] {
+    if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line match name]} {
+      lappend pins $name
+    }
+  }
+  close $file
+  return [lsort -unique $pins]
 }
 
 # the drivers of the nets over their slew or capacitance limit, sized up.
@@ -110,7 +130,7 @@ proc size_up_drivers {report} {
   global block
   report_check_types -max_slew -max_capacitance -violators > $report
   set file [open $report]
-  set pins {}
+  set pins [fast_corner_pins]
   foreach line [split [read $file] "\n"] {
     if {[string match "*(VIOLATED)*" $line] && [regexp {^\s*(\S+)} $line match name]} {
       lappend pins $name

@@ -108,8 +108,12 @@ level, and the own simulations in tests/. `make top-place` builds every level th
 partitions' views, which come from their final databases (`make lane-final switch-final lane-abstract
 switch-abstract`). `make signoff` builds every level to GDS, runs `signoff run` on each and then the own checks:
 `make flat-timing`, `make sensor-ir`, `make targets`, `make channel-use` (R8), the latency and R4 runs and
-`bash tests/run_tests.sh scan LEVEL NETLIST` (`scan top TOP LANE SWITCH` at the top); it writes
-build/signoff/summary.txt, and `python3 tests/collect_run.py NAME` copies its pictures and excerpts into runs/NAME.
+`bash tests/run_tests.sh scan LEVEL NETLIST` (`scan top TOP LANE SWITCH` at the top). Its steps run in four groups,
+each side by side: the two partitions' builds, then the top's build beside the partitions' sign-off runs and the RTL
+runs, then the top's sign-off run beside the checks on the final databases, and last flat timing and the top's scan
+flush, which read the top's sign-off netlist. It writes build/signoff/summary.txt (`SIGNOFF_FLAGS=--record` records
+the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies its pictures and excerpts into
+runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
 GDS, extraction); `make signoff` has not been run whole (see Status). `make handoff` writes the hand-off views of every level from the

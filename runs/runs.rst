@@ -438,3 +438,23 @@ area including macros.
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded
+   * - r8
+     - 65e76b1
+     - lane
+     - make signoff from an empty build folder, synthesis to final stage, views and sign-off run with --record; the ECO stage in four rounds, with 7 clock buffer copies in the first
+     - +5.1 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off); +20.0 at SS
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r8
+     - 65e76b1
+     - switch
+     - make signoff from an empty build folder, synthesis to final stage, views and sign-off run with --record; the ECO stage in three rounds
+     - +14.4 (sign-off)
+     - 0
+     - +4.3 (FF, sign-off); +12.3 at SS
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded

@@ -2,33 +2,33 @@ name,figure,value
 lane,bench_blocks_per_cycle,16
 lane,bench_steady_end_ns,99286
 lane,bench_steady_start_ns,92889
-lane,cell_area_um2,6156.45
+lane,cell_area_um2,6152.41
 lane,core_area_um2,14296.6
 lane,die_area_um2,15351
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.004515
+lane,hold_slack_ns,0.004156
 lane,period_ns,1
-lane,power_mw,55.2933
-lane,setup_slack_ns,0.007059
+lane,power_mw,55.2834
+lane,setup_slack_ns,0.005054
 lane,synth_cells,33371
 lane,timed_endpoints,32160
-lane,wire_length_um,476448
+lane,wire_length_um,475943
 switch,bench_blocks_per_cycle,16
 switch,bench_steady_end_ns,99286
 switch,bench_steady_start_ns,92889
-switch,cell_area_um2,4244.03
+switch,cell_area_um2,4215.89
 switch,core_area_um2,8828.48
 switch,die_area_um2,9658.96
 switch,excepted_endpoints,0
 switch,exceptions,2
-switch,hold_slack_ns,0.002139
+switch,hold_slack_ns,0.004276
 switch,period_ns,1
-switch,power_mw,28.5094
-switch,setup_slack_ns,0.005374
+switch,power_mw,28.4394
+switch,setup_slack_ns,0.014375
 switch,synth_cells,24315
 switch,timed_endpoints,18938
-switch,wire_length_um,372260
+switch,wire_length_um,364735
 top,bench_blocks_per_cycle,16
 top,bench_steady_end_ns,99286
 top,bench_steady_start_ns,92889

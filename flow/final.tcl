@@ -84,5 +84,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
 read_spef $build/final.spef
+
+# the port budgets' reference register is chosen when the constraints are
+# read: before the scenes and the extraction, run r8's lane read hold -16.2 ps
+# at FF on its shim inputs here, where the ECO stage and sign-off read +3.4 and
+# +4.2 ps
+read_constraints
+set_propagated_clock [all_clocks]
 report_stage final
 report_design_area

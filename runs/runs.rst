@@ -458,3 +458,13 @@ area including macros.
      - 0 at global route; 0 routing violations
      - passed (sign-off)
      - not recorded
+   * - r8
+     - 65e76b1
+     - top
+     - synthesis to detailed route on the partitions' r8 views; the detailed route and its retry stopped at 4 M6 shorts against lane 1's obstruction at its east edge; the run was stopped there
+     - not measured
+     - not measured
+     - not measured
+     - 4 routing violations
+     - not run
+     - not recorded

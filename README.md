@@ -16,22 +16,26 @@ signoff/, and the run records in runs/.
 
 ## Status
 
-The switch is signed off: `signoff run signoff/switch.toml` ends SIGNOFF PASS on run r7. The lane and the top are
-not signed off. Run r7 (runs/r7_closure.rst) rebuilt every level from synthesis in an empty build folder through make
-on the RTL with the swap change; its figures come from the flow of commits b7290c9 to 79a9b3c (each stage's commit is
-in the record) and the pending list and record of commit 07c443e. The ECO stage now gives the loads over their slew
-limit on a held or largest driver a buffer of their own, which cleared the switch's slew, and the route stage routes
-the nets of any violations that its detailed route leaves again in a session of its own. The lane ends SIGNOFF OPEN:
-every check passes but its clock slew, 74.1 ps at TT at 8 head-register pins against 60 ps (104.1 ps at 43 pins in
-run r6), which stays pending after four attempts. The top's whole run ended SIGNOFF FAIL only on six pending rows
-under which nothing failed any more (routing, LVS, parasitics, slack, electrical, record), which the pending list
-now leaves out, and on levels, which stays open while the lane is open; every other check passed, with setup +26.0 ps and
-hold +0.6 ps. A whole run with that pending list was not made, so the top's SIGNOFF OPEN is expected, not seen. The
-own flat timing misses at SS (below).
+The design is not signed off. Run r8 (runs/r8_closure.rst) is one `make signoff` from an empty build folder with the
+flow of commit 65e76b1, and the lane and switch figures below come from it. In run r8 the lane's clock slew is closed
+(49.8 ps at TT against 60 ps, 74.1 ps in run r7): the ECO stage now splits a clock leaf that an SRAM column divides
+among copies of its buffer. The lane and the switch each fail sign-off on one check, slew at FF, where 14 of the
+lane's scan-enable pins reach 0.3283 ns and 9 of the switch's pins 0.3251 ns against 0.32 ns. The ECO stage judged
+the fast corner in one session with the slow one, which read 298.2 ps at the lane's worst pin where the fast corner
+alone reads 328.3 ps. Commit 67347dd reads the fast corner in a session of its own, which lists the same pins as
+sign-off, and has not been run through a build. Both rows stand in signoff/pending, with the top's levels check that
+follows them. Run r8's top ended its detailed route at 4 shorts on M6 against lane 1's obstruction at the lane's
+east edge, where run r6 also stopped; a retry of those nets still read 4 when the run was stopped, so the top's rows
+below are run r7's.
+
+Since run r7 the partitions also keep their input port nets free of hold delay cells, the top derates the
+partitions' timing views to 0.90 on early paths (a view carries only the latest arc from its clock to an output),
+and the ECO stage's last hold search reads every corner. These changes answer run r7's two flat-timing misses at SS
+and the top's hold at FF that its ECO stage left; the top of run r8 measures them.
 
 Earlier runs: run r6 (runs/r6_closure.rst) built the partitions with the swap change and a reworked ECO stage, and
 its top's detailed route stopped at 2 violations at lane 1's east edge; run r5 (runs/r5_closure.rst) is the second
-closure round on the frozen RTL of commit 50b9c65. Table rows that name them have not been measured again on run r7.
+closure round on the frozen RTL of commit 50b9c65, and run r7 (runs/r7_closure.rst) rebuilt every level on the swap change and signed off the switch. Table rows that name them have not been measured again since.
 
 After run r5 the RTL changed, as the closure allowed for the skew tolerance under swaps and queue depth 12: a page
 swap no longer skips a round. The switch announces a page change one 13-cycle round ahead, the lanes preload the heads
@@ -44,23 +48,23 @@ frozen RTL).
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload | met |
-| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r7) | met |
+| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r8) | met |
 | Cells: about 113,000 (estimate) | 164,158 at synthesis on the frozen RTL (lane 32,622 x 4, switch 23,868, top 9,802), the corrected plan (doc/plan.rst, Budgets); 167,651 with the swap change (lane 33,371 x 4, switch 24,315, top 9,852) | r3, r7 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
-| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+7.1 ps) | r7 | met |
-| Setup at SS: switch | passes in sign-off (+5.4 ps) | r7 | met |
+| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+5.1 ps) | r8 | met |
+| Setup at SS: switch | passes in sign-off (+14.4 ps) | r8 | met |
 | Setup at SS: top | passes in sign-off on the partitions' views (+26.0 ps); flat timing misses -34.3 ps at lane 2's shim input shim4_block[32] | r7 | met in sign-off, missed flat |
-| Hold at SS, TT and FF | lane (+4.5 ps), switch (+2.1 ps) and top (+0.6 ps) pass in sign-off; flat timing misses -7.0 ps at SS from the switch to a request station (+0.6 ps at FF) | r7 | met in sign-off, missed flat |
-| Routing: no violation | lane and switch pass in sign-off; the top passes in sign-off; its detailed route ended with 0 violations (r6: 2 at lane 1's east edge) | r7 | met |
-| DRC and LVS (sign-off) | pass at every level | r7 | met |
-| Slew at most 0.32 ns | passes in sign-off at every level | r7 | met |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 74.1 ps at 8 head-register pins (104.1 ps in r6); switch and top pass | r7 | lane missed |
-| Utilization: lane 54%, switch 46% | 59.4% and 53.3% at the final stage (make targets) | r7 | met |
+| Hold at SS, TT and FF | lane (+4.2 ps) and switch (+4.3 ps) pass in sign-off (r8); the top passes in sign-off (+0.6 ps), and flat timing misses -7.0 ps at SS from the switch to a request station (+0.6 ps at FF) (r7) | r8, r7 | met in sign-off, missed flat (r7) |
+| Routing: no violation | lane and switch pass in sign-off (r8); the top passes in sign-off (r7) | r8, r7 | met |
+| DRC and LVS (sign-off) | pass at the lane and the switch (r8) and at the top (r7) | r8, r7 | met |
+| Slew at most 0.32 ns | lane 0.3283 ns at 14 scan-enable pins at FF, switch 0.3251 ns at 9 pins at FF (r8); the top passes (r7) | r8, r7 | lane and switch missed |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 49.8 ps and 33.0 ps, switch 38.4 ps and 34.4 ps (r8); the top passes (r7) | r8, r7 | met |
+| Utilization: lane 54%, switch 46% | 59.3% and 52.9% at the final stage (sign-off's figures) | r8 | met |
 | Channels between partitions: at most 12 um | 10.73 to 11.88 um | r7 | met |
 | Channel use (R8) | 4 channels, at most 64.7% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r7 | met |
 | Die about 1.6:1 | 439.56 x 268.92 um, 1.63:1 | r3 | met |
 | SLVT at most 32% of cells | 5.6% lane, 4.2% switch, 27.7% top (make targets) | r7 | met |
-| Static IR drop: partitions 0.5% each | lane and switch pass in sign-off | r7 | met |
+| Static IR drop: partitions 0.5% each | lane 0.447%, switch 0.345% in sign-off | r8 | met |
 | Static IR drop: 2.5% per rail (top 2.0%) | passes in sign-off | r7 | met |
 | Static IR drop at the sensor's pins: 1.0% | 0.824% VDD, 0.604% VSS, own script (make sensor-ir) on the final top | r7 | met |
 | Flat timing with the sensor interface, SS and FF | sensor interface met at SS and FF; the whole design misses setup -34.3 ps and hold -7.0 ps at SS (make flat-timing) | r7 | missed |
@@ -79,18 +83,19 @@ simulations, the SDC by mode with the sensor interface's multicycle paths, the f
 routed, filled database, GDS and views, with an ECO stage on the routed database, the port registers' own clock
 buffers, the top's own clock trunk and its alignment to the partitions, the top's power grid with its bump pattern,
 the floorplan check, the R8 channel report (`make channel-use`), the pictures of each routed level (`make
-pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`. In run r7: the switch's
-sign-off, slew at every level, the top's routing on the swap change, its slack, LVS and parasitics in sign-off, and
-the record rows of the lane and the switch.
+pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`, which ran whole from an
+empty build folder in run r8 up to the top's build. In run r8: the lane's clock slew, and every check of the lane and
+the switch but slew at FF.
 
-Open: the lane's clock slew at its head registers (signoff/pending, lane:clocks), so the top's levels check stays
-open (top:levels); flat timing at SS (setup -34.3 ps at lane 2's shim input behind a 188 ps hold delay cell
-inside the lane, hold -7.0 ps from the switch to a request station), an own check that sign-off does not make, listed in tests/pending;
-the top ECO stage's hold search, which found no endpoint under 5 ps while the scenes read -1.8 ps at FF (run r7); one
-whole `make signoff` from a clean checkout (run r7 ran through make from an empty build folder, but the flow changed
-during the run and the checks ran one by one, as its record says); release 1.0 and its hand-off views on the closing
-run. The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a
-passed page waits lets a map write through early (S28, a listed miss in tests/pending).
+Open: the top's 4 M6 shorts at lane 1's east edge in run r8 (runs/r8_closure.rst, cause not found); slew at FF at the lane and the switch (signoff/pending, lane:electrical and switch:electrical), whose fix
+(commit 67347dd) has not been run, and the top's levels check that follows them (top:levels); the rest of run r8's top, with
+its sign-off run and the own checks on it, among them flat timing at SS, which missed in run r7 (setup -34.3 ps at
+lane 2's shim input, hold -7.0 ps from the switch to a request station, listed in tests/pending) and whose causes
+run r8's flow addresses; signal wires of the top on M5 in the sensor's pin band (run r7: six nets run 0.11 to 1.26 um
+of M5 into the band's 1.4 um and rise to M6 there, against no signal routing over the sensor on M1 to M5), which
+sign-off does not flag and which the sensor's abstract allows; release 1.0 and its hand-off views on the closing run.
+The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a passed
+page waits lets a map write through early (S28, a listed miss in tests/pending).
 
 ## Tools
 
@@ -116,13 +121,14 @@ the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies
 runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
-GDS, extraction); `make signoff` has not been run whole (see Status). `make handoff` writes the hand-off views of every level from the
+GDS, extraction); run r8 is `make signoff` from an empty build folder (see Status). `make handoff` writes the hand-off views of every level from the
 final databases into build/handoff and reads each back with the tool that uses it (doc/integration.rst describes
 them), and `make pictures` draws each routed level before fill.
 
 The steps of `make ci` run side by side (six jobs, OpenROAD on four threads), and the top's mutants are the longest of
 them. A whole `.ci/run` on a fresh clone of commit cdba669 with an empty HOME passed in 9 min 58 s while one of the
 top's sign-off checks shared the machine (12 min 15 s at commit e9cfd0d beside the top's whole sign-off run). A whole `.ci/run` from a clean checkout took 18 min 14 s at commit b30154a, against an aim of 20 minutes, on a
-15-core machine whose load average other jobs held between 10 and 35. The top's sign-off run with its mutants ended
+15-core machine whose load average other jobs held between 10 and 35. At commit 26fd148 a fresh clone with an empty HOME passed in 23 min 35 s with three jobs
+(CI_JOBS=3) at the lowest priority beside the top's detailed route of run r8. The top's sign-off run with its mutants ended
 after 16.5 minutes. The lane's flow waited 10 minutes for a job slot in that run, and commit e3fd752 runs it as one
 recipe from the start.

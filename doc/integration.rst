@@ -694,7 +694,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r7. The lane's clock slew and the top's levels check are listed in the sign-off pending
+These items stand after runs r7 and r8. Slew at FF and the top's levels check are listed in the sign-off pending
 list, and flat timing and case S28 in the list of pending tests.
 
 .. list-table::
@@ -704,10 +704,10 @@ list, and flat timing and case S28 in the list of pending tests.
    * - Item
      - Figure
      - Run
-   * - lane clock slew
-     - 74.1 ps at TT at 8 head-register pins of ``g_instance[1].g_bank[1].u_queue.g_head[4]``, against 60 ps. The
-       lane's sign-off run ends SIGNOFF OPEN on it alone.
-     - r7
+   * - slew at FF
+     - lane 0.3283 ns at 14 scan-enable pins, switch 0.3251 ns at 9 pins, against 0.32 ns. The lane's clock slew of
+       run r7 (74.1 ps at TT) is met in run r8 (49.8 ps).
+     - r8
    * - top levels check
      - open while the lane's own sign-off run ends SIGNOFF OPEN. The switch's ends SIGNOFF PASS.
      - r7
@@ -744,4 +744,5 @@ list, and flat timing and case S28 in the list of pending tests.
 
 The flow of commit acbdb82 addresses the first three items. Its ECO stage splits a clock leaf over 55 ps at SS among
 copies of its buffer, the partitions keep the nets of their input ports free of hold delay cells, and the top's
-constraints derate the partitions' timing views to 0.90 on early paths. Run r8 measures it.
+constraints derate the partitions' timing views to 0.90 on early paths. Run r8 closed the lane's clock slew with it,
+and its top stopped at 4 M6 shorts at lane 1's east edge before flat timing could measure the other two.

@@ -87,13 +87,13 @@ pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make s
 empty build folder in run r8 up to the top's build. In run r8: the lane's clock slew, and every check of the lane and
 the switch but slew at FF.
 
-Open: the top's 4 M6 shorts at lane 1's east edge in run r8 (runs/r8_closure.rst, cause not found); slew at FF at the lane and the switch (signoff/pending, lane:electrical and switch:electrical), whose fix
+Open: the top's 4 M6 shorts at lane 1's east edge in run r8 (runs/r8_closure.rst, signoff/pending top:routing, cause not found); slew at FF at the lane and the switch (signoff/pending, lane:electrical and switch:electrical), whose fix
 (commit 67347dd) has not been run, and the top's levels check that follows them (top:levels); the rest of run r8's top, with
 its sign-off run and the own checks on it, among them flat timing at SS, which missed in run r7 (setup -34.3 ps at
 lane 2's shim input, hold -7.0 ps from the switch to a request station, listed in tests/pending) and whose causes
 run r8's flow addresses; signal wires of the top on M5 in the sensor's pin band (run r7: six nets run 0.11 to 1.26 um
 of M5 into the band's 1.4 um and rise to M6 there, against no signal routing over the sensor on M1 to M5), which
-sign-off does not flag and which the sensor's abstract allows; release 1.0 and its hand-off views on the closing run.
+sign-off does not flag and which the sensor's abstract allows (tests/pending, sensor-band:M5); release 1.0 and its hand-off views on the closing run.
 The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a passed
 page waits lets a map write through early (S28, a listed miss in tests/pending).
 

@@ -616,8 +616,10 @@ width and 60% of its height (175.824, 161.352 um), in orientation R0. Its pins l
    * - no cells within 4 um
      - a 4 um halo and a placement blockage over the sensor and its halo, which also cut the rows
    * - no signal routing over it on M1 to M5
-     - the sensor's abstract obstructs M1 to M4 wholly and M5 above 1.4 um, and the top adds routing obstructions
-       on M1 to M5 over the same area. The band of 1.4 um along the south edge stays open for the wires to the pins.
+     - the sensor's abstract obstructs M1 to M4 wholly and M5 everywhere but a window round each pin, open to the
+       south edge: 0.060 um to each side of a signal pin's centre and 0.1 um above its end (0.4 um from the edge),
+       0.060 um beyond a supply pin's sides and 0.1 um above its end (1.3 um), so that only the pin's own track
+       fits. The top adds routing obstructions on M1 to M5 above 1.4 um.
    * - supply
      - an M7 strap over each supply pin and a pair of M8 straps, VDD over the pin row and VSS 1 um above it
    * - interface timing
@@ -675,7 +677,8 @@ The project writes the sensor's views from the requirements' figures, and the an
      - flow/sensor_views.tcl, with the outline of 24 x 18 um, 17 signal pins and VDD and VSS on M5 at the south
        edge, and the obstructions above
      - the drawn pins and obstructions. Pins must stay on M5 within the south band of 1.4 um, or the top's routing
-       obstruction changes with them.
+       obstruction changes with them, and the abstract's M5 obstruction must leave each pin a window to the south
+       edge.
    * - ``fom_tvsensor_SS.lib``, ``_TT``, ``_FF``
      - flow/sensor_views.tcl, with setup 300 ps and hold 100 ps on ``en``, ``start`` and ``sel`` to the rising
        ``clk``, ``code`` and ``done`` 2.0 ns after it, and 1.2 mW as leakage. The figures are equal at every corner.

@@ -15,7 +15,8 @@ set output_slew_ps 40
 set input_capacitance_ff 0.6
 set power_nw 1200000
 
-# abstract: every pin on M5 at the south edge, no routing over the block on M1 to M5;
+# abstract: every pin on M5 at the south edge, no routing over the block on M1 to M5
+# but to its pins;
 # the supply pins are wide enough to take an M7 strap wherever its track falls
 set lef [open $folder/fom_tvsensor.lef w]
 puts $lef "# $generated"
@@ -54,13 +55,47 @@ foreach name $signal_pins {
   puts $lef "  END $name"
   incr track 21
 }
+# M5 is obstructed everywhere but a window round each pin, open to the south
+# edge, in which only the pin's own track fits: a signal window reaches 0.1 um
+# above its pin and 0.060 um to each side of its centre (a wire of the next
+# track, 0.048 um away, would come within 0.012 um of the obstruction), and
+# a supply window reaches 0.1 um above its pin and 0.060 um beyond its sides.
+# Run r7's top, on a band open 1.4 um deep along the whole south edge, took
+# six signal nets up to 1.26 um over the block on M5.
+set windows {}
+foreach track {30 60} {
+  set center [expr {$track_offset + $track * $track_pitch}]
+  lappend windows [list [expr {$center - 0.552}] [expr {$center + 0.552}] 1.300]
+}
+set track 100
+foreach name $signal_pins {
+  set center [expr {$track_offset + $track * $track_pitch}]
+  lappend windows [list [expr {$center - 0.060}] [expr {$center + 0.060}] 0.400]
+  incr track 21
+}
+set windows [lsort -real -index 0 $windows]
 puts $lef "  OBS"
 foreach layer {M1 M2 M3 M4} {
   puts $lef "    LAYER $layer ;"
   puts $lef "      RECT 0.000 0.000 [format %.3f $width] [format %.3f $height] ;"
 }
 puts $lef "    LAYER M5 ;"
-puts $lef "      RECT 0.000 1.400 [format %.3f $width] [format %.3f $height] ;"
+puts $lef "      RECT 0.000 1.300 [format %.3f $width] [format %.3f $height] ;"
+# each band below 1.3 um is obstructed between the windows that reach above its foot
+foreach {bottom top} {0.400 1.300 0.000 0.400} {
+  set x 0.0
+  foreach window $windows {
+    lassign $window left right depth
+    if {$depth <= $bottom} {
+      continue
+    }
+    if {$left > $x} {
+      puts $lef "      RECT [format %.3f $x] [format %.3f $bottom] [format %.3f $left] [format %.3f $top] ;"
+    }
+    set x $right
+  }
+  puts $lef "      RECT [format %.3f $x] [format %.3f $bottom] [format %.3f $width] [format %.3f $top] ;"
+}
 puts $lef "  END"
 puts $lef "END fom_tvsensor"
 puts $lef ""

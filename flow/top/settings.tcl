@@ -73,6 +73,16 @@ lappend pin_regions bottom 0.350 0.358 {clk}
 # 2 in T2, each between the lane's bus pins and the switch
 set station_prefix {g_station\[%d\].}
 
+# The fences in T1 start 3.24 um (60 sites) east of lane 1's east edge. In
+# runs r6 and r8 the stations' cells stood against the lane's 1 um halo,
+# and the read buses of lane 0 rose beside the lane to them: with the M3
+# and M5 tracks of the 1 um strip taken, the detailed router ran nets up M7
+# over the lane and came down to M6 at tracks 0.04 to 0.25 um inside its
+# edge, where the lane's abstract obstructs M6 (r8: 4 shorts left after 64
+# iterations and a retry). A V6 via on M7's first track outside the edge
+# (0.024 um out) reaches 0.003 um into the obstruction too.
+set station_edge_gap 3.24
+
 # power grid
 set pdn_script pdn_top.tcl
 

@@ -148,7 +148,7 @@ LANE_DATABASE ?= $(BUILD)/lane/final.odb
 SWITCH_DATABASE ?= $(BUILD)/switch/final.odb
 TOP_DATABASE ?= $(BUILD)/top/final.odb
 
-.PHONY: flat-timing flat-timing-SS flat-timing-FF sensor-ir targets targets-lane targets-switch targets-top channel-use \
+.PHONY: flat-timing flat-timing-SS flat-timing-FF sensor-ir sensor-routing targets targets-lane targets-switch targets-top channel-use \
   bump-sources
 
 # flat timing across the levels, one corner a session; % in a parasitics path
@@ -191,6 +191,13 @@ sensor-ir: $(TOP_DATABASE) $(BUILD)/lane/reports/logic_power_TT.txt $(BUILD)/swi
 	  > $(BUILD)/top/logs/sensor_ir.log 2>&1 || { grep -E "^(ESTIMATE|Error)" $(BUILD)/top/logs/sensor_ir.log; exit 1; }
 	@grep -E "^(ESTIMATE|sensor)" $(BUILD)/top/logs/sensor_ir.log
 
+# no signal routing over the sensor on M1 to M5 in the top's final database
+sensor-routing: $(TOP_DATABASE) flow/sensor_routing.py
+	@mkdir -p $(BUILD)/top/logs
+	$(OPENROAD) -python -no_init -threads 1 flow/sensor_routing.py $(TOP_DATABASE) > $(BUILD)/top/logs/sensor_routing.log 2>&1 \
+	  || { grep -E "^(over|sensor|Error)" $(BUILD)/top/logs/sensor_routing.log; exit 1; }
+	@grep -E "^sensor" $(BUILD)/top/logs/sensor_routing.log
+
 # cell and floorplan targets of each level's database
 targets: targets-lane targets-switch targets-top
 
@@ -231,7 +238,7 @@ signoff_logs := $(SIGNOFF_OUT)/logs
 # the top's scan flush read that run's netlist and extraction.
 signoff_first := build-partitions
 signoff_second := build-top lane switch latency r4
-signoff_third := top sensor-ir targets-lane targets-switch targets-top channel-use scan-lane scan-switch
+signoff_third := top sensor-ir sensor-routing targets-lane targets-switch targets-top channel-use scan-lane scan-switch
 signoff_last := flat-timing-SS flat-timing-FF scan-top
 signoff_steps := $(signoff_first) $(signoff_second) $(signoff_third) $(signoff_last)
 
@@ -281,12 +288,13 @@ verdict_targets-lane := targets met|^Error
 verdict_targets-switch := targets met|^Error
 verdict_targets-top := targets met|^Error
 verdict_channel-use := ^(channel use|Error)
+verdict_sensor-routing := ^(sensor routing|Error)
 
 # the checks take the databases as the build step left them, so that a level
 # whose build failed is not built again
 signoff_built := -o $(LANE_DATABASE) -o $(SWITCH_DATABASE) -o $(TOP_DATABASE)
 
-signoff-flat-timing-SS signoff-flat-timing-FF signoff-sensor-ir signoff-targets-lane signoff-targets-switch \
+signoff-flat-timing-SS signoff-flat-timing-FF signoff-sensor-ir signoff-sensor-routing signoff-targets-lane signoff-targets-switch \
   signoff-targets-top signoff-channel-use: signoff-%:
 	@$(call signoff_step,$*,$(verdict_$*),$(MAKE) --no-print-directory $(signoff_built) $*)
 

@@ -112,7 +112,8 @@ every level (mutants at the top), the lane through placement with the floorplan 
 level, and the own simulations in tests/. `make top-place` builds every level through placement; the top reads the
 partitions' views, which come from their final databases (`make lane-final switch-final lane-abstract
 switch-abstract`). `make signoff` builds every level to GDS, runs `signoff run` on each and then the own checks:
-`make flat-timing`, `make sensor-ir`, `make targets`, `make channel-use` (R8), the latency and R4 runs and
+`make flat-timing`, `make sensor-ir`, `make sensor-routing` (no signal wire over the sensor on M1 to M5), `make targets`,
+`make channel-use` (R8), the latency and R4 runs and
 `bash tests/run_tests.sh scan LEVEL NETLIST` (`scan top TOP LANE SWITCH` at the top). Its steps run in four groups,
 each side by side: the two partitions' builds, then the top's build beside the partitions' sign-off runs and the RTL
 runs, then the top's sign-off run beside the checks on the final databases, and last flat timing and the top's scan

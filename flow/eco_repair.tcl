@@ -202,15 +202,34 @@ proc size_up_drivers {report} {
 # of g_instance[0].g_bank[2], 0.325 ns, and ten loads of the switch's net of
 # place2873, 0.324 ns, on a BUFx24). The buffer that repair_design placed 50
 # um from its loads in run r6 is the case that this placement avoids
+#
+# Loads are grouped by net and by a square of split_square um in which they
+# stand, and each group gets a buffer of its own: run r9's lane put one
+# buffer at the centre of 14 scan-enable pins of clock gates in two banks 40
+# um apart, whose wires then read 0.596 ns at FF. Clock pins are left to the
+# clock leaf split: a data buffer on a clock net skews the registers behind
+# it (run r9's lane, round 3, on a leaf driver's input net)
+set split_square 20.0
 proc split_loads {pins} {
-  global round primary_tag
+  global round primary_tag split_square
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set by_net [dict create]
   foreach name $pins {
-    dict lappend by_net [get_full_name [get_nets -of_objects [get_pins $name]]] $name
+    set load [sta::sta_to_db_pin [get_pins $name]]
+    set net [$load getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "eco: $name on clock net [$net getName] is left to the clock leaf split"
+      continue
+    }
+    set box [[$load getInst] getBBox]
+    set column [expr {int(floor(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $split_square))}]
+    set row [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $split_square))}]
+    dict lappend by_net [list [get_full_name [get_nets -of_objects [get_pins $name]]] $column $row] $name
   }
   set buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$primary_tag] 0]
   set count 0
-  dict for {net loads} $by_net {
+  dict for {group loads} $by_net {
+    set net [lindex $group 0]
     set x 0
     set y 0
     foreach name $loads {

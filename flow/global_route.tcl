@@ -48,8 +48,14 @@ report_stage groute_initial
 # remain, three rounds at most. The margin covers the detailed route, which
 # lengthened nets up to 0.38 ns in run r5 after a repair to 0.29 ns, and
 # which the ECO's repair cannot follow, since it judges the nets that it
-# edits by their placement
+# edits by their placement. The repair reads the slow corner, with a margin
+# of 30%: with 20%, the lane's scan-enable net of wire6034 (43 loads, 144 um)
+# read 311 ps at SS and 328 ps at FF after the detailed route in run r8,
+# against 320 ps at both, and the ECO's split of its far loads in run r9
+# was rerouted to 256 um
+set groute_slew_margin 30
 proc repair_routed_design {stage} {
+  global groute_slew_margin
   global reports
   for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
@@ -58,7 +64,7 @@ proc repair_routed_design {stage} {
     if {!$misses && $round > 1} {
       break
     }
-    repair_design -slew_margin 20 -cap_margin 10
+    repair_design -slew_margin $groute_slew_margin -cap_margin 10
     global_route -start_incremental
     join_fences
     detailed_placement

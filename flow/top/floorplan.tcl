@@ -60,10 +60,15 @@ foreach layer $sensor_blocked_layers {
 # so that the placers keep cells out of it. Blockages over the ring stopped
 # the global placer (GPL-0305): it counts every blockage as fixed area in
 # each fence, and the fence north of the sensor came to -42% utilization.
+# Lane 1's halo reaches $station_edge_gap east of its edge (see the
+# settings). The stations' fences in T1 still begin at that edge: a fence
+# edge in the middle of the rows stopped the detailed placer in run r9
+# (DPL-0017).
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in {fom_lane fom_switch}} {
-    odb::dbBox_create $inst $halo $halo $halo $halo
+    set east [expr {[$inst getName] eq "u_lane1" ? round(max($macro_halo, $station_edge_gap) * $dbu) : $halo}]
+    odb::dbBox_create $inst $halo $halo $east $halo
   }
 }
 
@@ -109,15 +114,11 @@ lassign [outline u_switch] switch_x1 switch_y1 switch_x2 switch_y2
 # 2's stations take the band of T2 up to a channel above its switch pins.
 # Lane 3's stations need none, as only C_H lies between its bus pins and the
 # switch; the placer diverged on a fence in that channel (GPL-0307).
-# The fences in T1 stand $station_edge_gap from lane 1's east edge, which
-# leaves a strip without station cells for the wires that come down beside
-# the lane (see the settings).
 set split_y [lindex [pin_span u_switch [read_bus 1]] 1]
 set lane2_y [expr {[lindex [pin_span u_switch [read_bus 2]] 3] + $channel}]
-set fence_x [expr {$lane1_x2 + $station_edge_gap}]
 set fences [list \
-  0 [list $fence_x $lane1_y1 $switch_x1 $split_y] \
-  1 [list $fence_x $split_y $switch_x1 $core_ury] \
+  0 [list $lane1_x2 $lane1_y1 $switch_x1 $split_y] \
+  1 [list $lane1_x2 $split_y $switch_x1 $core_ury] \
   2 [list $switch_x2 $lane2_y2 $core_urx $lane2_y]]
 foreach {lane area} $fences {
   set region [odb::dbRegion_create $block station$lane]

@@ -73,7 +73,8 @@ lappend pin_regions bottom 0.350 0.358 {clk}
 # 2 in T2, each between the lane's bus pins and the switch
 set station_prefix {g_station\[%d\].}
 
-# The fences in T1 start 3.24 um (60 sites) east of lane 1's east edge. In
+# No cell stands within 3.24 um (60 sites) of lane 1's east edge: the
+# lane's halo reaches that far on its east side. In
 # runs r6 and r8 the stations' cells stood against the lane's 1 um halo,
 # and the read buses of lane 0 rose beside the lane to them: with the M3
 # and M5 tracks of the 1 um strip taken, the detailed router ran nets up M7

@@ -48,12 +48,14 @@ report_stage groute_initial
 # remain, three rounds at most. The margin covers the detailed route, which
 # lengthened nets up to 0.38 ns in run r5 after a repair to 0.29 ns, and
 # which the ECO's repair cannot follow, since it judges the nets that it
-# edits by their placement. The repair reads the slow corner, with a margin
-# of 30%: with 20%, the lane's scan-enable net of wire6034 (43 loads, 144 um)
-# read 311 ps at SS and 328 ps at FF after the detailed route in run r8,
-# against 320 ps at both, and the ECO's split of its far loads in run r9
-# was rerouted to 256 um
-set groute_slew_margin 30
+# edits by their placement. The repair reads the slow corner. A partition
+# repairs with a margin of 30%: with 20%, the lane's scan-enable net of
+# wire6034 (43 loads, 144 um) read 311 ps at SS and 328 ps at FF after the
+# detailed route in run r8, against 320 ps at both, and the ECO's split of
+# its far loads in run r9 was rerouted to 256 um. The top keeps 20%: its
+# framer and shim nets run through held repeaters, and at 30% the resizer
+# tried to buffer ahead of one and stopped (RSZ-3006, run r9)
+set groute_slew_margin [expr {$::env(LEVEL) eq "top" ? 20 : 30}]
 proc repair_routed_design {stage} {
   global groute_slew_margin
   global reports

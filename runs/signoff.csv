@@ -17,18 +17,18 @@ lane,wire_length_um,475943
 switch,bench_blocks_per_cycle,16
 switch,bench_steady_end_ns,99286
 switch,bench_steady_start_ns,92889
-switch,cell_area_um2,4215.89
+switch,cell_area_um2,4216.04
 switch,core_area_um2,8828.48
 switch,die_area_um2,9658.96
 switch,excepted_endpoints,0
 switch,exceptions,2
-switch,hold_slack_ns,0.004276
+switch,hold_slack_ns,0.004265
 switch,period_ns,1
-switch,power_mw,28.4394
-switch,setup_slack_ns,0.014375
+switch,power_mw,28.4395
+switch,setup_slack_ns,0.014389
 switch,synth_cells,24315
 switch,timed_endpoints,18938
-switch,wire_length_um,364735
+switch,wire_length_um,364762
 top,bench_blocks_per_cycle,16
 top,bench_steady_end_ns,99286
 top,bench_steady_start_ns,92889

@@ -2,18 +2,18 @@ name,figure,value
 lane,bench_blocks_per_cycle,16
 lane,bench_steady_end_ns,99286
 lane,bench_steady_start_ns,92889
-lane,cell_area_um2,6152.41
+lane,cell_area_um2,6159.79
 lane,core_area_um2,14296.6
 lane,die_area_um2,15351
 lane,excepted_endpoints,0
 lane,exceptions,2
-lane,hold_slack_ns,0.004156
+lane,hold_slack_ns,0.004807
 lane,period_ns,1
-lane,power_mw,55.2834
-lane,setup_slack_ns,0.005054
+lane,power_mw,55.2843
+lane,setup_slack_ns,0.003151
 lane,synth_cells,33371
 lane,timed_endpoints,32160
-lane,wire_length_um,475943
+lane,wire_length_um,476210
 switch,bench_blocks_per_cycle,16
 switch,bench_steady_end_ns,99286
 switch,bench_steady_start_ns,92889

@@ -6,9 +6,11 @@ four placed copies of the lane partition (fom_lane), one switch partition (fom_s
 thermal-voltage sensor (fom_tvsensor), each a hard macro of its own. The top runs at 1.0 GHz on ``clk`` and at 400 MHz
 on ``hclk``. Its ports and registers are specified in the Interface document and its structure in the design plan.
 
-Figures below name the run that produced them. Most come from run r7, which rebuilt every level from synthesis in an
-empty build folder and in which only the switch signs off (see the README and the run records). Figures that run r7
-did not measure stay those of run r3, the first run that took every level to a routed, filled database and a GDS.
+Figures below name the run that produced them. Many come from run r7, which rebuilt every level from synthesis in an
+empty build folder and in which only the switch signs off (see the README and the run records). Run r9, in which
+every level passes sign-off, gives the read-back, the worst slacks and the open items; it was not one clean build
+(runs/r9_closure.rst). Figures that neither measured stay those of run r3, the first run that took every level to a
+routed, filled database and a GDS.
 
 Hand-off views
 --------------
@@ -74,23 +76,23 @@ Liberty and GDS, on an SDC naming a missing port and on a SPEF of renamed nets.
      - Hold (ps)
      - Run
    * - lane
-     - 205,724 instances, every loaded driver annotated
-     - -0.1 / +6,588.7
-     - +27.9 / +31.9
-     - r3
+     - 205,336 instances, every loaded driver annotated
+     - +3.2 / +6,622.6
+     - +14.1 / +10.0
+     - r9
    * - switch
-     - 174,849 instances, every loaded driver annotated
-     - -5.6 / +6,645.8
-     - +9.0 / +10.7
-     - r3
+     - 170,253 instances, every loaded driver annotated
+     - +14.4 / +6,613.8
+     - +12.3 / +12.8
+     - r9
    * - top
-     - 1,336,237 instances, on the partitions' models
-     - -57.0 / +540.1
-     - -21.9 / -72.0
-     - r3
+     - 1,305,727 instances, on the partitions' models
+     - +12.5 / +579.7
+     - +5.8 / +7.7
+     - r9
 
-Run r7 wrote no hand-off views, so the read-back above is that of run r3, in which the worst setup slack of each
-level agreed with its sign-off run. Hold at the fast corner is not part of the read-back. Sign-off of run r7 gives
+The read-back above is run r9's (``make handoff`` at commit 446d152), in which the worst setup slack of each
+level agrees with its sign-off run. Hold at the fast corner is not part of the read-back. Sign-off of run r9 gives
 these worst slacks in the functional mode, the top's on the partitions' views.
 
 .. list-table::
@@ -103,20 +105,20 @@ these worst slacks in the functional mode, the top's on the partitions' views.
      - Hold at FF (ps)
      - Run
    * - lane
-     - +7.1
-     - +20.3
-     - +4.5
-     - r7
+     - +3.2
+     - +14.1
+     - +4.8
+     - r9
    * - switch
-     - +5.4
-     - +19.5
-     - +2.1
-     - r7
+     - +14.4
+     - +12.3
+     - +4.3
+     - r9
    * - top
-     - +26.0
-     - +6.3
-     - +0.6
-     - r7
+     - +12.5
+     - +5.8
+     - +4.0
+     - r9
 
 Outline and pins
 ----------------
@@ -697,8 +699,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after runs r7 and r8. Slew at FF and the top's levels check are listed in the sign-off pending
-list, and flat timing and case S28 in the list of pending tests.
+These items stand after run r9 (runs/r9_closure.rst). Case S28 is in the list of pending tests.
 
 .. list-table::
    :header-rows: 1
@@ -707,22 +708,15 @@ list, and flat timing and case S28 in the list of pending tests.
    * - Item
      - Figure
      - Run
-   * - slew at FF
-     - lane 0.3283 ns at 14 scan-enable pins, switch 0.3251 ns at 9 pins, against 0.32 ns. The lane's clock slew of
-       run r7 (74.1 ps at TT) is met in run r8 (49.8 ps).
-     - r8
-   * - top levels check
-     - open while the lane's own sign-off run ends SIGNOFF OPEN. The switch's ends SIGNOFF PASS.
-     - r7
+   * - one ``make signoff`` from an empty build folder
+     - run r9 reused run r8's build folder and ran the changed stages level by level; the top was built on the lane's
+       r8 views and signed off on its r9 views (same abstract), and its ECO stage was stopped after one round
+     - r9
    * - flat timing at SS
-     - setup -34.3 ps at lane 2's shim input ``shim4_block[32]``, and hold -7.0 ps from ``u_switch/req_instance[5]``
-       to ``g_station[1].u_request_station``. Sign-off on the partitions' views meets both, and flat timing at FF
-       meets hold by 0.6 ps.
-     - r7
-   * - M5 wires over the sensor
-     - six nets of the top run M5 wire 0.11 to 1.26 um into the sensor's open south band of 1.4 um and go up to M6
-       there. The requirements allow no signal routing over the sensor on M1 to M5.
-     - r7
+     - setup -39.3 ps at lane 2's shim input ``shim4_block[32]``, behind the lane's port buffer (96.5 ps) and a
+       HB4xp67 hold delay cell (133.3 ps); sign-off on the partitions' views gives the path +12.5 ps. Hold at SS
+       (+9.1 ps) and flat timing at FF pass.
+     - r9
    * - move rule limit
      - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
        (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).
@@ -733,8 +727,9 @@ list, and flat timing and case S28 in the list of pending tests.
        miss (design review, case S28).
      - R10 bench, test=bus_reset_pass
    * - hand-off views
-     - not written from run r7, so the read-back figures are run r3's
-     - r7
+     - written by ``make handoff`` from run r9's final databases and each read back (runs/r9/handoff_readback.txt);
+       release 1.0's views come from the closing run
+     - r9
    * - SRAM layout
      - the kit's fakeregfile SRAMs have no layout, so their cells are empty in every GDS
      -
@@ -745,7 +740,6 @@ list, and flat timing and case S28 in the list of pending tests.
      - no SDC constrains scan capture. Shift and functional modes only.
      -
 
-The flow of commit acbdb82 addresses the first three items. Its ECO stage splits a clock leaf over 55 ps at SS among
-copies of its buffer, the partitions keep the nets of their input ports free of hold delay cells, and the top's
-constraints derate the partitions' timing views to 0.90 on early paths. Run r8 closed the lane's clock slew with it,
-and its top stopped at 4 M6 shorts at lane 1's east edge before flat timing could measure the other two.
+Run r9 closed slew at FF at both partitions (lane 0.3035 ns, switch 0.317 ns at worst), the top's M6 shorts at lane
+1's east edge (0 routing violations after 38 iterations) and the M5 wires over the sensor (make sensor-routing: 0
+shapes outside the pins' windows on the final top).

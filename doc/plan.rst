@@ -564,7 +564,9 @@ times within 30 um of that corner.
 
 At the top, lane 1 sits 4.32 um in from the west edge so that its input buffers fit beside its pins, and the stations
 of lanes 0 and 1 are fenced in T1 and those of lane 2 in T2. Lane 3's stations are not fenced, because only C_H lies
-between its bus pins and the switch. The top's own logic (registers, bridge, deskew) sits in the strip north of the
+between its bus pins and the switch. Lane 1's halo is 3.24 um on its east side (1 um elsewhere), so that no cell
+stands in the strip where lane 0's read bus rises beside lane 1 into T1: with the stations' cells against a 1 um
+halo, the router brought nets down from M7 over lane 1 onto M6 inside the lane's obstruction (run r8, 4 shorts). The top's own logic (registers, bridge, deskew) sits in the strip north of the
 switch, between the AHB-Lite pins and the switch's control pins. The top's scan chains are stitched through columns
 5.4 um wide, so that a hop between T1 and T2 crosses the partitions vertically on M7 and never horizontally.
 

@@ -468,3 +468,33 @@ area including macros.
      - 4 routing violations
      - not run
      - not recorded
+   * - r9
+     - a06292e
+     - switch
+     - ECO stage in four rounds (59 slew pins at FF in the first, one split net in the third), final stage and views at commit a06292e on run r8's routed database; sign-off run with --record (pending list of commit 26129c0): SIGNOFF PASS
+     - +14.4 (sign-off)
+     - 0
+     - +4.3 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r9
+     - e396067
+     - lane
+     - global route (slew margin 30%) to final stage and views on run r8's clock tree, at seven threads; ECO stage in four rounds with 11 clock buffer copies in the first; sign-off run with --record (pending list of commit 446d152): SIGNOFF PASS
+     - +3.2 (sign-off)
+     - 0
+     - +4.8 (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r9
+     - a6071cc
+     - top
+     - synthesis to ECO stage at commit a6071cc on the switch's r9 and the lane's r8 views, with lane 1's east halo of 3.24 um; ECO stage stopped after one round (second round's measurement: setup +12.9 ps, hold +0.8 ps); final stage on its routed database; sign-off run with --record on the lane's and the switch's r9 views (pending list of commit 446d152): SIGNOFF PASS; flat timing at SS misses setup
+     - +12.5 (sign-off); -39.3 in flat timing
+     - 0
+     - +4.0 (FF, sign-off); +5.8 at SS; +9.1 at SS and +4.8 at FF in flat timing
+     - 0 at global route; 0 routing violations after 38 iterations
+     - passed (sign-off)
+     - not recorded

@@ -32,17 +32,17 @@ switch,wire_length_um,364762
 top,bench_blocks_per_cycle,16
 top,bench_steady_end_ns,99286
 top,bench_steady_start_ns,92889
-top,cell_area_um2,3138.3
+top,cell_area_um2,3172.65
 top,core_area_um2,115165
 top,die_area_um2,118206
 top,excepted_endpoints,262
 top,exceptions,19
-top,hold_slack_ns,0.000649
+top,hold_slack_ns,0.004012
 top,max_delays_ns,1
 top,multicycles,16
 top,period_ns,1
-top,power_mw,266.075
-top,setup_slack_ns,0.026016
+top,power_mw,265.991
+top,setup_slack_ns,0.01252
 top,synth_cells,9852
 top,timed_endpoints,16463
-top,wire_length_um,622641
+top,wire_length_um,620797

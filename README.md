@@ -6,7 +6,7 @@ that sends any calendar slot to any tributary slot, with group deskew at a commo
 skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding four hardened lane partitions
 (fom_lane), one hardened switch partition (fom_switch) and the thermal-voltage sensor (fom_tvsensor), with 36 SRAMs.
 
-<img src="runs/r7/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r7">
+<img src="runs/r9/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r9">
 
 The specification is in doc/: plan.rst (structure, latency, memories, deskew, clocks, floorplan, power, budgets),
 interface.rst (ports, registers, stream format, schedule, map, and what happens where requests meet) and
@@ -16,24 +16,26 @@ signoff/, and the run records in runs/.
 
 ## Status
 
-The design is not signed off. Run r8 (runs/r8_closure.rst) is one `make signoff` from an empty build folder with the
-flow of commit 65e76b1, and the lane and switch figures below come from it. In run r8 the lane's clock slew is closed
-(49.8 ps at TT against 60 ps, 74.1 ps in run r7): the ECO stage now splits a clock leaf that an SRAM column divides
-among copies of its buffer. The lane and the switch each fail sign-off on one check, slew at FF, where 14 of the
-lane's scan-enable pins reach 0.3283 ns and 9 of the switch's pins 0.3251 ns against 0.32 ns. The ECO stage judged
-the fast corner in one session with the slow one, which read 298.2 ps at the lane's worst pin where the fast corner
-alone reads 328.3 ps. Commit 67347dd reads the fast corner in a session of its own, which lists the same pins as
-sign-off, and has not been run through a build. Both rows stand in signoff/pending, with the top's levels check that
-follows them. Run r8's top ended its detailed route at 4 shorts on M6 against lane 1's obstruction at the lane's
-east edge, where run r6 also stopped; a retry of those nets still read 4 when the run was stopped, so the top's rows
-below are run r7's.
+The design is not signed off as the requirements ask: every level passes sign-off in run r9, but not in one `make
+signoff` from an empty build folder, and the own flat timing at SS misses setup by 39.3 ps. In run r9 the signoff
+command gives SIGNOFF PASS at the lane (28 checks), the switch (28) and the top (29, levels included), and every
+other own check passes: flat timing at FF, sensor drop and sensor routing, targets, channel use, latency, the R4
+run and scan shift at every level. Flat timing at SS misses setup at lane 2's shim input `shim4_block[32]` (-39.3 ps, where sign-off
+on the partitions' views gives +12.5 ps): the lane's port buffer and a hold delay cell behind it take 230 ps behind
+the top's repeaters. Run r7's flat hold miss at SS (-7.0 ps) is closed (+9.1 ps).
 
-Since run r7 the partitions also keep their input port nets free of hold delay cells, the top derates the
-partitions' timing views to 0.90 on early paths (a view carries only the latest arc from its clock to an output),
-and the ECO stage's last hold search reads every corner. These changes answer run r7's two flat-timing misses at SS
-and the top's hold at FF that its ECO stage left; the top of run r8 measures them.
+Run r9 (runs/r9_closure.rst) took run r8's build folder and ran the stages that its fixes change. The switch's ECO and
+final stages ran at commit a06292e and its sign-off run ends SIGNOFF PASS: the ECO stage now reads the fast corner in
+a session of its own and repairs slew at FF (0.317 ns at worst against 0.32 ns). The lane's global route to final
+stages ran at commit e396067, whose global route stage repairs slew with a 30% margin, and its sign-off run ends
+SIGNOFF PASS (slew at FF 0.3035 ns, clock slew 44.3 ps at TT, setup +3.2 ps). The top was built at commit a6071cc on
+the switch's r9 views and the lane's r8 views, with lane 1's halo reaching 3.24 um on its east side, and routed with
+no violation (run r8 stopped at 4 M6 shorts there); its ECO stage was stopped after one round to leave time for its
+sign-off run. Run r9 is therefore not one `make signoff` from an empty build folder; the table's figures
+come from it unless a row names another run.
 
-Earlier runs: run r6 (runs/r6_closure.rst) built the partitions with the swap change and a reworked ECO stage, and
+Earlier runs: run r8 (runs/r8_closure.rst) is `make signoff` from an empty build folder, whose top stopped at 4 M6
+shorts at lane 1's east edge; run r6 (runs/r6_closure.rst) built the partitions with the swap change and a reworked ECO stage, and
 its top's detailed route stopped at 2 violations at lane 1's east edge; run r5 (runs/r5_closure.rst) is the second
 closure round on the frozen RTL of commit 50b9c65, and run r7 (runs/r7_closure.rst) rebuilt every level on the swap change and signed off the switch. Table rows that name them have not been measured again since.
 
@@ -48,30 +50,30 @@ frozen RTL).
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload | met |
-| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r8) | met |
+| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r9) | met |
 | Cells: about 113,000 (estimate) | 164,158 at synthesis on the frozen RTL (lane 32,622 x 4, switch 23,868, top 9,802), the corrected plan (doc/plan.rst, Budgets); 167,651 with the swap change (lane 33,371 x 4, switch 24,315, top 9,852) | r3, r7 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
-| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+5.1 ps) | r8 | met |
-| Setup at SS: switch | passes in sign-off (+14.4 ps) | r8 | met |
-| Setup at SS: top | passes in sign-off on the partitions' views (+26.0 ps); flat timing misses -34.3 ps at lane 2's shim input shim4_block[32] | r7 | met in sign-off, missed flat |
-| Hold at SS, TT and FF | lane (+4.2 ps) and switch (+4.3 ps) pass in sign-off (r8); the top passes in sign-off (+0.6 ps), and flat timing misses -7.0 ps at SS from the switch to a request station (+0.6 ps at FF) (r7) | r8, r7 | met in sign-off, missed flat (r7) |
-| Routing: no violation | lane and switch pass in sign-off (r8); the top passes in sign-off (r7) | r8, r7 | met |
-| DRC and LVS (sign-off) | pass at the lane and the switch (r8) and at the top (r7) | r8, r7 | met |
-| Slew at most 0.32 ns | lane 0.3283 ns at 14 scan-enable pins at FF, switch 0.3251 ns at 9 pins at FF (r8); the top passes (r7) | r8, r7 | lane and switch missed |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 49.8 ps and 33.0 ps, switch 38.4 ps and 34.4 ps (r8); the top passes (r7) | r8, r7 | met |
-| Utilization: lane 54%, switch 46% | 59.3% and 52.9% at the final stage (sign-off's figures) | r8 | met |
+| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r9 | met |
+| Setup at SS: switch | passes in sign-off (+14.4 ps) | r9 | met |
+| Setup at SS: top | passes in sign-off on the partitions' views (+12.5 ps); flat timing misses -39.3 ps at lane 2's shim input shim4_block[32] | r9 | met in sign-off, missed flat |
+| Hold at SS, TT and FF | pass in sign-off: lane +4.8 ps, switch +4.3 ps, top +4.0 ps (all at FF); flat timing +9.1 ps at SS and +4.8 ps at FF | r9 | met |
+| Routing: no violation | every level passes in sign-off; the top's detailed route ends at 0 violations (run r8: 4 M6 shorts) | r9 | met |
+| DRC and LVS (sign-off) | pass at every level | r9 | met |
+| Slew at most 0.32 ns | lane 0.3035 ns, switch 0.317 ns (both at FF), top 0.3185 ns at SS, worst in sign-off (r8: 0.3283 and 0.3251 ns at FF) | r9 | met |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 38.4 ps and 34.5 ps, top 36.8 ps | r9 | met |
+| Utilization: lane 54%, switch 46% | 59.4% and 52.9% at the final stage (make targets) | r9 | met |
 | Channels between partitions: at most 12 um | 10.73 to 11.88 um | r7 | met |
-| Channel use (R8) | 4 channels, at most 64.7% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r7 | met |
+| Channel use (R8) | 4 channels, at most 63.6% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r9 | met |
 | Die about 1.6:1 | 439.56 x 268.92 um, 1.63:1 | r3 | met |
-| SLVT at most 32% of cells | 5.6% lane, 4.2% switch, 27.7% top (make targets) | r7 | met |
-| Static IR drop: partitions 0.5% each | lane 0.447%, switch 0.345% in sign-off | r8 | met |
-| Static IR drop: 2.5% per rail (top 2.0%) | passes in sign-off | r7 | met |
-| Static IR drop at the sensor's pins: 1.0% | 0.824% VDD, 0.604% VSS, own script (make sensor-ir) on the final top | r7 | met |
-| Flat timing with the sensor interface, SS and FF | sensor interface met at SS and FF; the whole design misses setup -34.3 ps and hold -7.0 ps at SS (make flat-timing) | r7 | missed |
-| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off; flat timing misses lane 2's shim input by 34.3 ps | r7 | missed flat |
+| SLVT at most 32% of cells | 5.5% lane, 4.2% switch, 27.3% top (make targets) | r9 | met |
+| Static IR drop: partitions 0.5% each | lane 0.446%, switch 0.345% in sign-off | r9 | met |
+| Static IR drop: 2.5% per rail (top 2.0%) | top 1.558% VDD, 1.723% VSS in sign-off | r9 | met |
+| Static IR drop at the sensor's pins: 1.0% | 0.821% VDD, 0.606% VSS, own script (make sensor-ir) on the final top | r9 | met |
+| Flat timing with the sensor interface, SS and FF | sensor interface met at SS and FF; the whole design meets FF and hold at SS, and misses setup at SS by 39.3 ps (make flat-timing) | r9 | missed |
+| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off; flat timing misses lane 2's shim input by 39.3 ps | r9 | missed flat |
 | Coverage: 90% of lines and branches | lane 97.9% / 96.1%, switch 100% / 100%, top 98.8% / 98.1% on the swap change (sign-off's coverage check at commits 1c20bb2 and 80184c2) | swap change | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control | the mutant check passes at every level in sign-off, on the frozen RTL (r5c) and on the swap change | r5c; swap change at commit 80184c2 | met in sign-off |
-| Scan shift through every chain | passes on sign-off's netlists of every level (top: 36,284 scan flops on 22 chains, 5,632 bits) | r7 | met |
+| Scan shift through every chain | passes on sign-off's netlists of every level (top: 36,284 scan flops on 22 chains, 5,632 bits) | r9 | met |
 
 The queue depth stays at 25. Across the depths that give 36 SRAMs (13 to 25) the total moves by about 12,000 cells
 (depth 13 gave 29,513 cells per lane), so no depth comes near 113,000. The excess is in logic that does not scale with
@@ -83,17 +85,15 @@ simulations, the SDC by mode with the sensor interface's multicycle paths, the f
 routed, filled database, GDS and views, with an ECO stage on the routed database, the port registers' own clock
 buffers, the top's own clock trunk and its alignment to the partitions, the top's power grid with its bump pattern,
 the floorplan check, the R8 channel report (`make channel-use`), the pictures of each routed level (`make
-pictures`), the hand-off views (`make handoff`, doc/integration.rst) and `make signoff`, which ran whole from an
-empty build folder in run r8 up to the top's build. In run r8: the lane's clock slew, and every check of the lane and
-the switch but slew at FF.
+pictures`), the hand-off views (`make handoff`, doc/integration.rst; built and read back from run r9) and `make
+signoff`, which ran whole from an empty build folder in run r8 up to the top's build. In run r9: SIGNOFF PASS at the
+lane, the switch and the top, slew at FF at both partitions, the top's route at lane 1's east edge, the sensor's M5
+band (`make sensor-routing`), and run r7's flat hold miss.
 
-Open: the top's 4 M6 shorts at lane 1's east edge in run r8 (runs/r8_closure.rst, signoff/pending top:routing, cause not found); slew at FF at the lane and the switch (signoff/pending, lane:electrical and switch:electrical), whose fix
-(commit 67347dd) has not been run, and the top's levels check that follows them (top:levels); the rest of run r8's top, with
-its sign-off run and the own checks on it, among them flat timing at SS, which missed in run r7 (setup -34.3 ps at
-lane 2's shim input, hold -7.0 ps from the switch to a request station, listed in tests/pending) and whose causes
-run r8's flow addresses; signal wires of the top on M5 in the sensor's pin band (run r7: six nets run 0.11 to 1.26 um
-of M5 into the band's 1.4 um and rise to M6 there, against no signal routing over the sensor on M1 to M5), which
-sign-off does not flag and which the sensor's abstract allows (tests/pending, sensor-band:M5); release 1.0 and its hand-off views on the closing run.
+Open: one `make signoff` from an empty build folder at the final commit, which run r9 is not (it reused run r8's build
+folder, built the top on the lane's r8 views and stopped the top's ECO stage after one round; runs/r9_closure.rst);
+flat timing at SS, which misses setup at lane 2's shim input by 39.3 ps (tests/pending, flat-timing:SS; the lane's
+view gives the path 52 ps less than flat timing); release 1.0 and its hand-off views on the closing run.
 The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a passed
 page waits lets a map write through early (S28, a listed miss in tests/pending).
 
@@ -122,7 +122,7 @@ the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies
 runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
-GDS, extraction); run r8 is `make signoff` from an empty build folder (see Status). `make handoff` writes the hand-off views of every level from the
+GDS, extraction); run r8 (runs/r8_closure.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
 final databases into build/handoff and reads each back with the tool that uses it (doc/integration.rst describes
 them), and `make pictures` draws each routed level before fill.
 

@@ -130,6 +130,7 @@ The steps of `make ci` run side by side (six jobs, OpenROAD on four threads), an
 them. A whole `.ci/run` on a fresh clone of commit cdba669 with an empty HOME passed in 9 min 58 s while one of the
 top's sign-off checks shared the machine (12 min 15 s at commit e9cfd0d beside the top's whole sign-off run). A whole `.ci/run` from a clean checkout took 18 min 14 s at commit b30154a, against an aim of 20 minutes, on a
 15-core machine whose load average other jobs held between 10 and 35. At commit 26fd148 a fresh clone with an empty HOME passed in 23 min 35 s with three jobs
-(CI_JOBS=3) at the lowest priority beside the top's detailed route of run r8. The top's sign-off run with its mutants ended
+(CI_JOBS=3) at the lowest priority beside the top's detailed route of run r8. At commit a0b2e4b a fresh clone with an empty HOME passed in
+19 min 12 s (CI_JOBS=3, lowest priority, on an otherwise idle machine). The top's sign-off run with its mutants ended
 after 16.5 minutes. The lane's flow waited 10 minutes for a job slot in that run, and commit e3fd752 runs it as one
 recipe from the start.

@@ -420,7 +420,7 @@ its 104 registers straight from its port, which lies above the switch's pin.
 
 Buffers are then put ahead of each partition's driver, each clock gate and each tap, with the arrivals measured on
 an incremental global route after each step, until every group has the same mean arrival. The partitions are
-placed last, at the mean that the top's registers have reached, except lane 2, which is placed 20 ps after it for
+placed last, at the mean that the top's registers have reached, except lane 2, which is placed 80 ps after it for
 its shim inputs (Budgets). A partition's arrival is its pin's plus the mean
 inside from its view, and the mean is taken over SS and FF: a partition's insertion shrinks by a third from SS to FF
 (lane 273 to 178 ps) and the top's buffers and wires a little less, so each partition comes as far after the top's
@@ -801,9 +801,26 @@ lane's input budget allows the longest shim route, lane 2's through C_S and V2 a
 That route needs the upper layers. In run r4 the global router laid lane 2's shim stages along C_S on M2, at
 46 ohm/um against 12 on M6, and each 75 um stage took 54 to 64 ps at SS, so the inputs missed setup by 50.6 ps.
 The top's global route therefore places its most critical nets by their layers' resistance, the shim repeaters are
-BUFx12f (24 ps into a stage's 15 fF at SS, a BUFx6f 28 ps), and lane 2's registers are clocked 20 ps after the top's,
+BUFx12f (24 ps into a stage's 15 fF at SS, a BUFx6f 28 ps), and lane 2's registers were clocked 20 ps after the top's,
 which its outputs can spare (295 ps of setup slack at SS in run r4). On run r4's views the top's global route then
 met setup by 18.3 ps at SS (run x3).
+
+That was not enough in flat timing. In run r9, 39 of lane 2's 268 shim inputs missed setup at SS, by up to 39.3 ps,
+where the top's own timing on the views gave +12.9 ps. Two causes were read from the paths and the routed top:
+
+* C_S cannot carry the bundle on the upper layers. Of the 2,150 nets that run r9's shim repeaters drive, 757 ran
+  mainly on M2 and 392 on M3 (nets over 30 um, by the layer with the most wire). The worst input ran one 72 um stage
+  on M4, three on M2 and its last 78.5 um up V2 on M3, and reached the lane's pin with 112.8 ps of slew. Run x4 took
+  the same tree database and cut M2's capacity in C_S and C_H, and M3's in V1 and V2, to 15%. The global route then
+  ended with 978 overflows, 700 of them on M6, so the channel's M4 and M6 tracks do not hold the bundle.
+* The lane's view leaves out about 50 ps. At that slew the lane's port buffer takes 59.8 ps, against 36.2 ps in the
+  lane's own session. The clock variation on the top's share of the tree, about 280 ps at SS, is counted in flat
+  timing but in neither level's budget.
+
+Lane 2's registers are therefore clocked 80 ps after the top's. Flat timing on run r9's netlists and parasitics, with
+the delay of lane 2's clock alignment buffer raised, gave a worst setup slack of -3.5 ps with 40 ps more at SS and
++14.4 ps with 60 ps more. Lane 2's outputs then kept 161.3 ps. At FF, 40 ps more left two of lane 2's inputs short
+of hold, by 8.6 ps (a scan input) and 1.4 ps (a request input), which are the top's hold repair's to take up.
 
 .. list-table::
    :header-rows: 1

@@ -110,9 +110,13 @@ set partition_trunk_flavour SL
 set partition_pitch 80.0
 
 # lane 2's shim inputs cross the die in about 300 ps against the 250 ps of the
-# lane's budget, and its outputs had 295 ps to spare at SS in run r4, so its
-# registers are aligned 20 ps after the top's
-set partition_clock_offsets {u_lane2 20.0}
+# lane's budget. C_S cannot hold the whole bundle on M4 and M6, so part of it
+# runs on M2, and the lane's view leaves out about 50 ps that flat timing
+# finds inside the lane: its port buffer's delay under the slew of the top's
+# last stage, and the variation on the top's share of the tree. Run r9's flat
+# timing missed setup by 39.3 ps there at SS, with 224 ps to spare on lane 2's
+# outputs, so its registers are aligned 80 ps after the top's
+set partition_clock_offsets {u_lane2 80.0}
 set trunk_pitch 60.0
 set tap_radius 60.0
 set sensor_clock_cells {u_sensor_sequencer.divider* u_sensor_sequencer.u_sclk_mux.*}

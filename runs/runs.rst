@@ -498,3 +498,23 @@ area including macros.
      - 0 at global route; 0 routing violations after 38 iterations
      - passed (sign-off)
      - not recorded
+   * - x4
+     - 0a1fe8a
+     - top
+     - first part of the global route stage on run r9's tree database, with M2 in C_S and C_H and M3 in V1 and V2 cut to 15% (runs/x4_x5_lane2_shim.rst); stopped with overflow (GRT-0116)
+     - not reached
+     - not reached
+     - not reached
+     - 978 at global route (0 without the cut)
+     - not run
+     - not recorded
+   * - x5
+     - 0a1fe8a
+     - flat
+     - flat timing of run r9 with lane 2's clock alignment buffer 40 and 60 ps slower at SS, 27 and 40 ps at FF (runs/x4_x5_lane2_shim.rst)
+     - -3.5 and +14.4 in flat timing
+     - not recorded
+     - +9.1 at SS; +4.8 and -8.6 at FF in flat timing
+     - not run
+     - not run
+     - not recorded

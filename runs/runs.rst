@@ -518,3 +518,13 @@ area including macros.
      - not run
      - not run
      - not recorded
+   * - x6
+     - c604bc4
+     - top
+     - synthesis to final stage on run r9's partition views with lane 2 aligned 80 ps after the top's, four threads (runs/x4_x5_lane2_shim.rst); flat timing on the final stage's own extraction, no sign-off run
+     - +23.9 (ECO stage); +10.9 in flat timing
+     - 0
+     - +5.0 (ECO stage); +6.1 at SS and +4.8 at FF in flat timing
+     - 0 at global route; 0 routing violations
+     - not run
+     - not recorded

@@ -76,3 +76,15 @@ Commit c604bc4 aligns lane 2's registers 80 ps after the top's, instead of 20 ps
 r9's partition views the top's tree stage then placed lane 2's registers +80.6 ps after the top's at SS (run r9:
 +8.4 ps), and the top's global route stage ended with setup +44.3 ps and hold +4.7 ps at SS and +5.2 ps at FF (run
 r9: -0.8, +5.1 and +5.1 ps).
+
+Run x6: the top with the fix on run r9's partitions
+---------------------------------------------------
+
+Run x6 built the top from synthesis to the final stage with the flow of commit c604bc4 on run r9's partition views,
+at four threads, beside run r10 (runs/x6/summary.txt). Its tree stage placed lane 2's registers +80.6 ps after the
+top's at SS and +76.0 ps at FF; the detailed route ended with 0 violations and the ECO stage found nothing to repair
+in its third round (setup +23.9 ps, hold +5.0 ps). Flat timing on its final netlist, with the final stage's own
+extraction for the top (one extraction, read at both corners) and sign-off's netlists and parasitics of run r9's lane
+and switch, met at both corners: setup +10.9 ps and hold +6.1 ps at SS, hold +4.8 ps at FF. The worst setup path is
+still a shim input of lane 2 (``shim5_block[64]``), whose registers sat +116.8 ps after the top's mean at SS and
++106.8 ps at FF. This is not a sign-off figure: no sign-off run or sign-off extraction ran on run x6's top.

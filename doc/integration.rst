@@ -699,7 +699,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r9 (runs/r9_closure.rst). Case S28 is in the list of pending tests.
+These items stand after run r10, release 1.0 (runs/r10_release.rst). Case S28 is in the list of pending tests.
 
 .. list-table::
    :header-rows: 1
@@ -708,15 +708,18 @@ These items stand after run r9 (runs/r9_closure.rst). Case S28 is in the list of
    * - Item
      - Figure
      - Run
-   * - one ``make signoff`` from an empty build folder
-     - run r9 reused run r8's build folder and ran the changed stages level by level; the top was built on the lane's
-       r8 views and signed off on its r9 views (same abstract), and its ECO stage was stopped after one round
-     - r9
+   * - hold at the top at SS
+     - -1.8 ps at ``g_station[3].u_request_station.data_out[26]_reg/SI``, a request station's scan input fed from
+       ``g_group[0].u_deskew.oh_position[59]_reg/QN``, in both modes; +6.0 ps at TT and +3.6 ps at FF. The top's
+       sign-off run ends SIGNOFF FAIL on it. The ECO stage's hold repair reads the endpoint met in its own session,
+       and the next extraction reads the miss again; the cause is not found.
+     - r10
    * - flat timing at SS
-     - setup -39.3 ps at lane 2's shim input ``shim4_block[32]``, behind the lane's port buffer (96.5 ps) and a
-       HB4xp67 hold delay cell (133.3 ps); sign-off on the partitions' views gives the path +12.5 ps. Hold at SS
-       (+9.1 ps) and flat timing at FF pass.
-     - r9
+     - setup -100.9 ps from ``scan_in[18]`` to the switch's scan input of ``u_crossbar.select_q[1][57]_reg`` in the
+       functional mode, with 699.5 ps of slew at the switch's port buffer behind 54.1 fF of the two levels' wires;
+       sign-off on the views passes the path. Hold -1.8 ps at the endpoint of the row above. Every other endpoint
+       meets setup at SS (+8.2 ps at worst, a shim input of lane 2), and flat timing at FF passes (hold +3.6 ps).
+     - r10
    * - move rule limit
      - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
        (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).
@@ -727,9 +730,9 @@ These items stand after run r9 (runs/r9_closure.rst). Case S28 is in the list of
        miss (design review, case S28).
      - R10 bench, test=bus_reset_pass
    * - hand-off views
-     - written by ``make handoff`` from run r9's final databases and each read back (runs/r9/handoff_readback.txt);
-       release 1.0's views come from the closing run
-     - r9
+     - release 1.0's views, written by ``make handoff`` from run r10's final databases and each read back
+       (runs/r10/handoff_readback.txt); the top's come from a database that misses hold at SS by 1.8 ps (above)
+     - r10
    * - SRAM layout
      - the kit's fakeregfile SRAMs have no layout, so their cells are empty in every GDS
      -
@@ -743,3 +746,8 @@ These items stand after run r9 (runs/r9_closure.rst). Case S28 is in the list of
 Run r9 closed slew at FF at both partitions (lane 0.3035 ns, switch 0.317 ns at worst), the top's M6 shorts at lane
 1's east edge (0 routing violations after 38 iterations) and the M5 wires over the sensor (make sensor-routing: 0
 shapes outside the pins' windows on the final top).
+
+Run r10 is one ``make signoff`` from an empty build folder. It closed run r9's flat setup miss at lane 2's shim
+inputs (-39.3 ps, now +8.2 ps at worst) by clocking lane 2's registers 80 ps after the top's, which the clock table
+above does not show yet: in run r10's flat timing lane 2's registers sit +111.0 ps after the top's registers' mean at
+SS (clock pin at 353.9 ps) and +100.1 ps at FF (247.7 ps), and lanes 0, 1 and 3 and the switch -9.4 to +7.8 ps at SS.

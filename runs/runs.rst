@@ -528,3 +528,33 @@ area including macros.
      - 0 at global route; 0 routing violations
      - not run
      - not recorded
+   * - r10
+     - c604bc4
+     - lane
+     - release 1.0: make signoff from an empty build folder at seven threads (runs/r10_release.rst); sign-off run with --record: SIGNOFF PASS
+     - +3.2 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r10
+     - c604bc4
+     - switch
+     - release 1.0: make signoff from an empty build folder at seven threads; sign-off run with --record: SIGNOFF PASS
+     - +12.4 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r10
+     - c604bc4
+     - top
+     - release 1.0: make signoff from an empty build folder, lane 2 aligned 80 ps after the top's; ECO stage in four rounds; sign-off run with --record: SIGNOFF FAIL on hold at SS (1 endpoint); flat timing at SS misses setup on scan_in[18] into the switch
+     - +38.1 (sign-off); -100.9 in flat timing (+8.2 at lane 2's shim inputs)
+     - 0
+     - -1.8 at SS (sign-off and flat timing); +3.6 at FF
+     - 0 at global route; 0 routing violations after 38 iterations
+     - passed (sign-off)
+     - not recorded

@@ -17,32 +17,32 @@ lane,wire_length_um,476210
 switch,bench_blocks_per_cycle,16
 switch,bench_steady_end_ns,99286
 switch,bench_steady_start_ns,92889
-switch,cell_area_um2,4216.04
+switch,cell_area_um2,4242.69
 switch,core_area_um2,8828.48
 switch,die_area_um2,9658.96
 switch,excepted_endpoints,0
 switch,exceptions,2
-switch,hold_slack_ns,0.004265
+switch,hold_slack_ns,0.004852
 switch,period_ns,1
-switch,power_mw,28.4395
-switch,setup_slack_ns,0.014389
+switch,power_mw,28.4696
+switch,setup_slack_ns,0.012445
 switch,synth_cells,24315
 switch,timed_endpoints,18938
-switch,wire_length_um,364762
+switch,wire_length_um,366342
 top,bench_blocks_per_cycle,16
 top,bench_steady_end_ns,99286
 top,bench_steady_start_ns,92889
-top,cell_area_um2,3172.65
+top,cell_area_um2,3136.84
 top,core_area_um2,115165
 top,die_area_um2,118206
 top,excepted_endpoints,262
 top,exceptions,19
-top,hold_slack_ns,0.004012
+top,hold_slack_ns,-0.001795
 top,max_delays_ns,1
 top,multicycles,16
 top,period_ns,1
-top,power_mw,265.991
-top,setup_slack_ns,0.01252
+top,power_mw,266.039
+top,setup_slack_ns,0.038084
 top,synth_cells,9852
 top,timed_endpoints,16463
-top,wire_length_um,620797
+top,wire_length_um,614055

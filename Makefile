@@ -113,11 +113,11 @@ $(foreach level,lane switch top,$(foreach stage,$(stages),$(eval $(call stage_ru
 
 # views of the routed partitions for the top, one corner a session
 define abstract_rules
-$(BUILD)/$(1)/views/fom_$(1).lef $(BUILD)/$(1)/views/fom_$(1)_SS.lib $(BUILD)/$(1)/views/fom_$(1)_SS.clocks &: $(BUILD)/$(1)/final.odb flow/load.tcl flow/abstract.tcl
+$(BUILD)/$(1)/views/fom_$(1).lef $(BUILD)/$(1)/views/fom_$(1)_SS.lib $(BUILD)/$(1)/views/fom_$(1)_SS.clocks &: $(BUILD)/$(1)/final.odb flow/load.tcl flow/abstract.tcl flow/view_limits.tcl
 	@mkdir -p $(BUILD)/$(1)/views
 	$(call stage_env,$(1)) CORNER=SS $(OPENROAD) -no_init -exit flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_SS.log 2>&1
 
-$(foreach corner,TT FF,$(BUILD)/$(1)/views/fom_$(1)_$(corner).lib): $(BUILD)/$(1)/views/fom_$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/load.tcl flow/abstract.tcl
+$(foreach corner,TT FF,$(BUILD)/$(1)/views/fom_$(1)_$(corner).lib): $(BUILD)/$(1)/views/fom_$(1)_%.lib: $(BUILD)/$(1)/final.odb flow/load.tcl flow/abstract.tcl flow/view_limits.tcl
 	@mkdir -p $(BUILD)/$(1)/views
 	$(call stage_env,$(1)) CORNER=$$* $(OPENROAD) -no_init -exit flow/abstract.tcl > $(BUILD)/$(1)/logs/abstract_$$*.log 2>&1
 

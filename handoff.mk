@@ -74,7 +74,7 @@ endef
 # without drivers
 define handoff_model_rules
 $(HANDOFF)/$(1)/fom_$(1)_$(2).lib $(if $(filter top-SS,$(1)-$(2)),$(HANDOFF)/top/fom_top.lef) &: $(HANDOFF_FROM)/$(1)/final.odb \
-  $(HANDOFF)/work/fom_$(1)_model.sdc $(handoff_scripts) flow/handoff/timing_model.tcl flow/$(1)/settings.tcl \
+  $(HANDOFF)/work/fom_$(1)_model.sdc $(handoff_scripts) flow/handoff/timing_model.tcl flow/view_limits.tcl flow/$(1)/settings.tcl \
   $(if $(filter top,$(1)),$(call handoff_top_libs,$(2)) views/fom_tvsensor_$(2).lib)
 	@mkdir -p $(HANDOFF)/$(1) $(handoff_logs)
 	@$(call handoff_run,$(handoff_env) LEVEL=$(1) CORNER=$(2) $(OPENROAD) -no_init -exit flow/handoff/timing_model.tcl,$(1)_$(2))

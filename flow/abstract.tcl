@@ -21,7 +21,11 @@ if {[info exists ::env(ABSTRACT_DATABASE)]} {
 
 # one corner a session, so that each view keeps its own clock-to-output
 file mkdir $build/views
-write_timing_model -library_name ${design}_$corner -cell_name $design $build/views/${design}_$corner.lib
+set view $build/views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+source $::env(FLOW_DIR)/view_limits.tcl
+add_slew_limit $view
 
 # the mean clock arrival at the registers inside, by which the top drives
 # each clock pin ahead of its own registers

@@ -65,6 +65,20 @@ proc net_pins {} {
   return $pins
 }
 
+# each net's pins by instance and pin name, without masters and places: where
+# these stay as they were, every net's extraction still names its pins
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set items [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    dict set connections [$net getName] [lsort $items]
+  }
+  return $connections
+}
+
 # the nets with two or more pins and no wires
 proc unrouted {} {
   set names {}
@@ -487,7 +501,23 @@ if {$setup < 5} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
 if {$hold < 5} {
+  set connections_before [net_connections]
   repair_hold 5 -skip_buffer_removal
+
+  # the hold repair tries sizes and takes back those that gain nothing; a
+  # trial leaves its nets without wires, estimated from placement. In run
+  # r10's top, rounds 3 and 4 took back their one resize, after which the
+  # output net of g_group[0].u_deskew.oh_position[59]_reg read 17.6 fF
+  # against the extraction's 13.6 fF, and the hold at
+  # g_station[3].u_request_station.data_out[26]_reg/SI +14.5 ps against
+  # -1.8 ps: the delay cells below found no endpoint under 5 ps, and the next
+  # round's extraction read -1.8 ps again. Where the repair left every net's
+  # pins as they were, the extraction serves every net again
+  if {[net_connections] eq $connections_before} {
+    estimate_parasitics -placement
+    read_spef $build/9_eco.spef
+    puts "eco round $round: the hold repair changed no net's pins, the extraction is read again"
+  }
 
   # endpoints that the hold repair leaves short (RSZ-0064; in run r6's lane
   # the input registers behind in0_valid and in1_block, where setup had

@@ -265,6 +265,28 @@ def write_bench(path, level, ports, chains):
 
 
 # the kit's models are RVT only; LVT and SLVT cells get copies of the same functions
+# the kit's models have no delay, so a register's output changes in the same
+# time step as its clock, a few events after it. A register whose clock
+# passes more buffers than that of the register ahead of it on the chain then
+# takes the new bit, and the chain loses one: run r10's top chain 20 runs from
+# registers behind 17 clock cells to registers behind 23 (the sensor
+# sequencer's divider, the request stations behind their clock gates), and
+# its flush put out the wrong bit 130 times in 5,632. Each register and latch
+# gets 10 ps from clock to output, after every clock edge of its time step
+# has arrived; the clock gates keep none, so the clock tree still has no delay
+def clock_to_output(text):
+    def delay(match):
+        module = match.group(0)
+        if not re.match(r"module\s+(DFF|SDF|DHL|DLL|ASYNC)", module):
+            return module
+        module, count = re.subn(r"^(\s*)buf \((QN?), ", r"\1buf #0.01 (\2, ", module, flags=re.M)
+        if count != 1:
+            name = re.match(r"module\s+(\w+)", module).group(1)
+            raise ScanError(f"{name}: {count} output buffers in the kit's model, one expected")
+        return module
+    return re.sub(r"^module\s.*?^endmodule", delay, text, flags=re.S | re.M)
+
+
 def write_models(path, model_directory):
     cells = set()
     with open(path, "w") as handle:
@@ -272,7 +294,7 @@ def write_models(path, model_directory):
             source = os.path.join(model_directory, name)
             if not os.path.isfile(source):
                 raise ScanError(f"cell models not found: {source}")
-            text = open(source).read()
+            text = clock_to_output(open(source).read())
             handle.write(text + "\n")
             cells.update(re.findall(r"^module\s+(\w+)", text, re.M))
             modules = re.findall(r"^module\s.*?^endmodule", text, re.S | re.M)

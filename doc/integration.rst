@@ -41,6 +41,8 @@ that cannot be read fails the target. The views are not committed.
        write_timing_model writes only the latest clock-to-output arc, so the top's constraints derate the
        partitions' views to 0.90 on early paths and 1.05 on late paths. In run r7 the switch's view gave
        ``req_instance[5]`` 307.3 ps at SS, where the earliest path took 292.5 ps before derating.
+       Each view carries the kit's slew limit, 320 ps, as its ``default_max_transition``, which
+       write_timing_model leaves out; the integrating level holds its nets into the partitions' pins to it.
    * - Netlist
      - ``L/fom_L.v``, ``L/fom_L.pg.v``
      - The final stage's netlist, and one with supply pins. Both contain the fill and tap cells.

@@ -851,3 +851,10 @@ of the partition's own session, while a delay cell's delay follows the slew at i
 between lane 2's shim input and its port buffer took 122 ps in the lane and 188 ps behind the top's repeaters, and
 flat timing missed setup by 34.3 ps there at SS. A partition's hold repair therefore leaves the nets of its input
 ports alone, and its delay cells stand behind the port buffers, which shield them from the top's slew.
+
+The port buffer's own delay still follows the slew of the top's wire, and write_timing_model gives a view's pins no
+slew limit. In run r10 the top's slew check passed while flat timing at SS read 15 port buffers inside the
+partitions over the kit's 320 ps, up to 706.8 ps at the switch's ``input5292`` behind 240 um of the top's wire from
+``scan_in[18]`` with no repeater (setup -100.9 ps in the functional mode). Each view therefore carries the kit's
+limit as its ``default_max_transition`` (320 ps), so that the top's repairs buffer those nets and sign-off's slew check
+at the top reads them.

@@ -602,8 +602,9 @@ the shift select of every scan flop and the test enable of every clock gate. No 
      - r7
 
 Chain K runs from ``scan_in[K]`` to ``scan_out[K]``. The longest chain, 20, takes 2,206 shift cycles (22 us at
-10 ns). The own scan shift simulation passed through every chain of sign-off's netlists in run r7, with 5,632 bits
-checked at the top through the partitions' netlists and 1,024 bits on each partition's own netlist.
+10 ns). The own scan shift simulation passed through every chain of sign-off's netlists in run r11, with 5,632 bits
+checked at the top through the partitions' netlists and 1,024 bits on each partition's own netlist. It simulates the
+kit's models with 10 ps from clock to output at each register and no other delay (runs/r11_release.rst).
 
 Sensor
 ------
@@ -701,7 +702,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r10, release 1.0 (runs/r10_release.rst). Case S28 is in the list of pending tests.
+These items stand after run r11, release 1.1 (runs/r11_release.rst). Case S28 is in the list of pending tests.
 
 .. list-table::
    :header-rows: 1
@@ -710,18 +711,6 @@ These items stand after run r10, release 1.0 (runs/r10_release.rst). Case S28 is
    * - Item
      - Figure
      - Run
-   * - hold at the top at SS
-     - -1.8 ps at ``g_station[3].u_request_station.data_out[26]_reg/SI``, a request station's scan input fed from
-       ``g_group[0].u_deskew.oh_position[59]_reg/QN``, in both modes; +6.0 ps at TT and +3.6 ps at FF. The top's
-       sign-off run ends SIGNOFF FAIL on it. The ECO stage's hold repair reads the endpoint met in its own session,
-       and the next extraction reads the miss again; the cause is not found.
-     - r10
-   * - flat timing at SS
-     - setup -100.9 ps from ``scan_in[18]`` to the switch's scan input of ``u_crossbar.select_q[1][57]_reg`` in the
-       functional mode, with 699.5 ps of slew at the switch's port buffer behind 54.1 fF of the two levels' wires;
-       sign-off on the views passes the path. Hold -1.8 ps at the endpoint of the row above. Every other endpoint
-       meets setup at SS (+8.2 ps at worst, a shim input of lane 2), and flat timing at FF passes (hold +3.6 ps).
-     - r10
    * - move rule limit
      - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
        (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).
@@ -732,9 +721,9 @@ These items stand after run r10, release 1.0 (runs/r10_release.rst). Case S28 is
        miss (design review, case S28).
      - R10 bench, test=bus_reset_pass
    * - hand-off views
-     - release 1.0's views, written by ``make handoff`` from run r10's final databases and each read back
-       (runs/r10/handoff_readback.txt); the top's come from a database that misses hold at SS by 1.8 ps (above)
-     - r10
+     - release 1.1's views, written by ``make handoff`` from run r11's final databases and each read back
+       (runs/r11/handoff_readback.txt)
+     - r11
    * - SRAM layout
      - the kit's fakeregfile SRAMs have no layout, so their cells are empty in every GDS
      -
@@ -748,6 +737,11 @@ These items stand after run r10, release 1.0 (runs/r10_release.rst). Case S28 is
 Run r9 closed slew at FF at both partitions (lane 0.3035 ns, switch 0.317 ns at worst), the top's M6 shorts at lane
 1's east edge (0 routing violations after 38 iterations) and the M5 wires over the sensor (make sensor-routing: 0
 shapes outside the pins' windows on the final top).
+
+Run r11 is one ``make signoff`` from an empty build folder, with the top's sign-off made again after a stale pending
+row was removed. It closed flat timing at SS (setup +6.8 ps, hold +6.6 ps), the top's hold (+5.1 ps at SS, +5.7 ps
+at FF) and the top's scan flush (runs/r11_release.rst). In its flat timing lane 2's registers sit +95.8 ps after the
+top's registers' mean at SS and +94.4 ps at FF, and lanes 0, 1 and 3 and the switch -21.3 to +1.5 ps at SS.
 
 Run r10 is one ``make signoff`` from an empty build folder. It closed run r9's flat setup miss at lane 2's shim
 inputs (-39.3 ps, now +8.2 ps at worst) by clocking lane 2's registers 80 ps after the top's, which the clock table

@@ -558,3 +558,43 @@ area including macros.
      - 0 at global route; 0 routing violations after 38 iterations
      - passed (sign-off)
      - not recorded
+   * - x7
+     - 03512d6
+     - top
+     - the top with the views' slew limit on run r10's partitions (run r11's top stages on other partition views); stopped in its detailed route to leave memory to run r11
+     - +49.0 at global route
+     - 0
+     - +5.0 at SS, +5.4 at FF (global route)
+     - 0 at global route
+     - not run
+     - not recorded
+   * - r11
+     - 03512d6
+     - lane
+     - release 1.1: make signoff from an empty build folder at seven threads (runs/r11_release.rst); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS
+     - +3.2 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r11
+     - 03512d6
+     - switch
+     - release 1.1: make signoff from an empty build folder at seven threads; sign-off run with --record: SIGNOFF PASS
+     - +12.4 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r11
+     - 03512d6, top's sign-off again at 0e0e44e
+     - top
+     - release 1.1: make signoff from an empty build folder; views with the kit's slew limit; ECO stage clean in its third round; sign-off in make signoff: SIGNOFF FAIL on the stale pending row top:slack alone; again at 0e0e44e with --record: SIGNOFF PASS (29 checks); flat timing, scan flush and every own check pass
+     - +71.3 (sign-off); +6.8 in flat timing
+     - 0
+     - +5.1 at SS, +5.7 at FF (sign-off); flat +6.6 at SS, +4.8 at FF
+     - 0 at global route; 0 routing violations after 64 iterations and one retry
+     - passed (sign-off)
+     - not recorded

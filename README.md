@@ -6,68 +6,75 @@ that sends any calendar slot to any tributary slot, with group deskew at a commo
 skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding four hardened lane partitions
 (fom_lane), one hardened switch partition (fom_switch) and the thermal-voltage sensor (fom_tvsensor), with 36 SRAMs.
 
-<img src="runs/r10/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r10">
+<img src="runs/r11/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r11">
 
-Release 1.0 is commit c604bc4. Its run, r10 (runs/r10_release.rst), is one `make signoff` from an empty build folder
-followed by `make handoff`. The table gives the specification's targets against that run; a row that names another
-run has not been measured again since.
+Release 1.1 is commit 0e0e44e. Its run, r11 (runs/r11_release.rst), is one `make signoff` from an empty build folder
+on commit 03512d6 followed by `make handoff`; 0e0e44e changes only doc/, runs/ and signoff/pending, where it removes
+the row of the hold miss that run r11 closed, and the top's sign-off run was made again at 0e0e44e (see Status). The table gives the specification's targets against that run; a row that names
+another run has not been measured again since.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload (sign-off) | met |
-| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r10) | met |
+| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r11) | met |
 | Cells: about 113,000 (estimate) | 167,661 at synthesis (lane 33,371 x 4, switch 24,315, top 9,858); 164,158 on the frozen RTL of run r3, the corrected plan (doc/plan.rst, Budgets) | r10, r3 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
-| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r10 | met |
-| Setup at SS: switch | passes in sign-off (+12.4 ps) | r10 | met |
-| Setup at SS: top | passes in sign-off on the partitions' views (+38.1 ps); flat timing misses -100.9 ps from scan_in[18] to a scan input of the switch in the functional mode; lane 2's shim inputs meet +8.2 ps (r9: -39.3 ps) | r10 | met in sign-off, missed flat |
-| Hold at SS, TT and FF | lane +4.8 ps, switch +4.9 ps (at FF) pass in sign-off; the top misses -1.8 ps at SS at one station's scan input (+6.0 ps at TT, +3.6 ps at FF); flat timing -1.8 ps at SS (same endpoint) and +3.6 ps at FF | r10 | missed at the top |
-| Routing: no violation | every level passes in sign-off; the top's detailed route ends at 0 violations after 38 iterations | r10 | met |
-| DRC and LVS (sign-off) | pass at every level | r10 | met |
-| Slew at most 0.32 ns | lane 0.3035 ns, switch 0.3167 ns (both at FF), top 0.3124 ns at SS, worst in sign-off | r10 | met |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 40.3 ps and 38.4 ps, top 42.5 ps and 19.6 ps | r10 | met |
-| Utilization: lane 54%, switch 46% | 59.4% and 53.2% at the final stage (make targets) | r10 | met |
-| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r7 | met |
-| Channel use (R8) | 4 channels, at most 66.8% of a layer's tracks (u_lane3/u_switch, M6), overflow 0 | r10 | met |
+| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r11 | met |
+| Setup at SS: switch | passes in sign-off (+12.4 ps) | r11 | met |
+| Setup at SS: top | passes in sign-off on the partitions' views (+71.3 ps) and in flat timing (+6.8 ps) | r11 | met |
+| Hold at SS, TT and FF | lane +4.8 ps, switch +4.9 ps (at FF), top +5.1 ps at SS, +12.1 ps at TT, +5.7 ps at FF in sign-off; flat timing +6.6 ps at SS and +4.8 ps at FF | r11 | met |
+| Routing: no violation | every level passes in sign-off; the top's detailed route left one short after 64 iterations, which its retry routed clean | r11 | met |
+| DRC and LVS (sign-off) | pass at every level | r11 | met |
+| Slew at most 0.32 ns | lane 0.3083 ns (SS), switch 0.3167 ns (FF), top 0.299 ns (SS, now with the partitions' pins), worst in sign-off | r11 | met |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 40.3 ps and 38.4 ps, top 23.7 ps and 5.6 ps | r11 | met |
+| Utilization: lane 54%, switch 46% | 59.4% and 53.2% at the final stage (make targets) | r11 | met |
+| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r11 | met |
+| Channel use (R8) | 4 channels, at most 60.7% of a layer's tracks (u_lane2/u_lane3, M3), overflow 0 | r11 | met |
 | Die about 1.6:1 | 439.56 x 268.92 um, 1.63:1 | r3 | met |
-| SLVT at most 32% of cells | 5.5% lane, 4.2% switch, 27.5% top (make targets) | r10 | met |
-| Static IR drop: partitions 0.5% each | lane 0.446%, switch 0.350% at worst in sign-off | r10 | met |
-| Static IR drop: 2.5% per rail (top 2.0%) | top 1.558% VDD, 1.723% VSS in sign-off | r10 | met |
-| Static IR drop at the sensor's pins: 1.0% | 0.826% VDD, 0.606% VSS, own script (make sensor-ir) on the final top | r10 | met |
-| Flat timing with the sensor interface, SS and FF | sensor interface met at SS and FF; the whole design meets FF and misses SS: setup -100.9 ps and hold -1.8 ps (make flat-timing) | r10 | missed |
-| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off; met in flat timing for the shim (lane 2 +8.2 ps at worst), framer and AHB-Lite ports | r10 | met |
+| SLVT at most 32% of cells | 5.5% lane, 4.2% switch, 26.9% top (make targets) | r11 | met |
+| Static IR drop: partitions 0.5% each | lane 0.446%, switch 0.350% at worst in sign-off | r11 | met |
+| Static IR drop: 2.5% per rail (top 2.0%) | top 1.558% VDD, 1.723% VSS in sign-off | r11 | met |
+| Static IR drop at the sensor's pins: 1.0% | 0.819% VDD, 0.608% VSS, own script (make sensor-ir) on the final top | r11 | met |
+| Flat timing with the sensor interface, SS and FF | met at SS (setup +6.8 ps, hold +6.6 ps) and FF (hold +4.8 ps), sensor interface included (make flat-timing) | r11 | met |
+| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off and in flat timing | r11 | met |
 | Coverage: 90% of lines and branches | lane 98.6% / 97.5%, switch 100% / 100%, top 98.8% / 98.2% (sign-off's coverage check) | r10 | met |
 | Mutants: 26 of 30 over all modules, 14 of 20 in control | lane 27 of 30 and 20 of 20, switch 27 and 18, top 27 and 15 (sign-off's mutant check) | r10 | met in sign-off |
-| Scan shift through every chain | lane and switch pass on sign-off's netlists; at the top 21 of 22 chains pass and chain 20 (the top's own 2,206 registers on clk) gives 130 wrong bits of 5,632 | r10 | missed at the top |
+| Scan shift through every chain | lane and switch (1,024 bits each) and the top (22 chains, 5,632 bits) pass on sign-off's netlists | r11 | met |
 
 ## Status
 
-Release 1.0 is not signed off. In run r10 the signoff command gives SIGNOFF PASS at the lane (28 checks) and the
-switch (28), and SIGNOFF FAIL at the top, whose 28 other checks pass (levels included) while slack misses one hold
-endpoint at SS by 1.8 ps. Of the own checks, flat timing at SS and the top's scan flush fail, and every other passes:
-flat timing at FF, the sensor's drop and routing, targets, channel use, latency, the R4 run and scan shift at the lane
-and the switch.
+In run r11 every level's figures pass. `make signoff` gives SIGNOFF PASS at the lane (28 checks) and the switch
+(28). Its top step ended SIGNOFF FAIL on one item alone: signoff/pending still listed run r10's hold miss (top:slack),
+and the signoff command fails a pending row under which nothing fails. Commit 0e0e44e removes that row and changes
+no file that a build reads; the top's sign-off run made again on run r11's build at that commit gives
+SIGNOFF PASS (29 checks, runs/r11/top_signoff_0e0e44e.txt). Every own check passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use,
+latency, the R4 run and scan shift at every level. Release 1.1 is therefore signed off by the signoff command at every
+level, by two sign-off runs of the top on one build rather than by one `make signoff` alone.
 
-Open items (signoff/pending and tests/pending, with run r10's figures; runs/r10_release.rst):
+Open items:
 
-- Hold at the top at SS (top:slack): -1.8 ps at `g_station[3].u_request_station.data_out[26]_reg/SI`, a request
-  station's scan input fed straight from a deskew register's QN, in the functional and shift modes (+6.0 ps at TT,
-  +3.6 ps at FF). The ECO stage's hold repair resized one cell in each of its last two rounds and read +5.0 ps in
-  its own session, and each next extraction read -1.795 ps again; the cause is not found.
-- Flat timing at SS (flat-timing:SS): setup -100.9 ps from `scan_in[18]` to the switch's scan input of
-  `u_crossbar.select_q[1][57]_reg` in the functional mode. The top's buffer and the two levels' wires to the switch's
-  port buffer carry 54.1 fF and leave 699.5 ps of slew at it, which neither level's own timing sees. Hold -1.8 ps is
-  the top's endpoint above. Every other endpoint meets setup at SS, +8.2 ps at worst.
-- The top's scan flush (scan:top): chain 20, the top's own registers on clk, gives 130 wrong bits of 5,632 from
-  cycle 2208 on; the other 21 chains pass. The chain holds both ends of the hold miss above; whether that is the
-  cause was not checked.
+- One `make signoff` from an empty build folder at commit 0e0e44e, which would give the verdict in a single run, was
+  not made; every stage's inputs at 0e0e44e are those of run r11.
+- The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a
-  passed page waits lets a map write through early (S28, a listed miss in tests/pending).
+  passed page waits lets a map write through early (S28, a listed miss in tests/pending and signoff/pending).
+
+Closed in run r11 (commit 03512d6, runs/r11_release.rst, each class with its report lines before, cause, fix and
+figures after):
+
+- Flat timing at SS, run r10's setup -100.9 ps from `scan_in[18]` into the switch: the timing views carried no slew
+  limit, so neither the top's repairs nor its slew check saw 15 port buffers inside the partitions at up to 706.8 ps.
+  Every view now carries the kit's 320 ps as its `default_max_transition` (now +6.8 ps).
+- The top's hold at SS, run r10's -1.8 ps at a request station's scan input: the ECO stage's hold repair took back a
+  trial and left its nets on placement estimates, which read the endpoint met. Where the repair leaves every net's
+  pins as they were, the round now reads the extraction again before its delay cells (now +5.1 ps).
+- The top's scan flush, run r10's 130 wrong bits on chain 20: the kit's models have no delay, so a register behind
+  more clock cells than the one ahead of it took the new bit in the same time step. The flush gives each register 10
+  ps from clock to output; it fails on a netlist with one shift enable tied low.
 
 Closed in run r10: one `make signoff` from an empty build folder through every step, and run r9's flat setup miss at
-lane 2's shim inputs (-39.3 ps, now +8.2 ps), by aligning lane 2's registers 80 ps after the top's (doc/plan.rst,
-Budgets; runs x4 to x6 in runs/x4_x5_lane2_shim.rst). The run moved its checkout from commit 0a1fe8a to c604bc4
-before the top's first stage; the partitions' inputs are the same at both (runs/r10_release.rst).
+lane 2's shim inputs (-39.3 ps), by aligning lane 2's registers 80 ps after the top's (doc/plan.rst, Budgets; runs x4
+to x6 in runs/x4_x5_lane2_shim.rst).
 
 Closed before: the specification, the reference model, the full RTL of every level, the page swap without a skipped
 round and its review cases, the self-checking testbench with coverage in CI, the own R4, R10, latency and scan shift
@@ -125,7 +132,7 @@ the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies
 runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
-GDS, extraction); run r10 (runs/r10_release.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
+GDS, extraction); run r11 (runs/r11_release.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
 final databases into build/handoff and reads each back with the tool that uses it (doc/integration.rst describes
 them), and `make pictures` draws each routed level before fill.
 
@@ -135,7 +142,9 @@ top's sign-off checks shared the machine (12 min 15 s at commit e9cfd0d beside t
 15-core machine whose load average other jobs held between 10 and 35. At commit 26fd148 a fresh clone with an empty HOME passed in 23 min 35 s with three jobs
 (CI_JOBS=3) at the lowest priority beside the top's detailed route of run r8. At commit a0b2e4b a fresh clone with an empty HOME passed in
 19 min 12 s (CI_JOBS=3, lowest priority, on an otherwise idle machine). At commit 4d4a16b a fresh clone with an empty HOME passed in 24 min 19 s
-(CI_JOBS=3, lowest priority) beside run r10's top ECO stage and run x6. The top's sign-off run with its mutants ended
+(CI_JOBS=3, lowest priority) beside run r10's top ECO stage and run x6. At commit 03512d6 a fresh clone with an empty HOME passed in 28 min 35 s (CI_JOBS=3, lowest priority)
+beside run r11's partition sign-off runs and the top's build; a first attempt was stopped by its own memory guard
+while run r11's partitions routed. The top's sign-off run with its mutants ended
 after 16.5 minutes. The lane's flow waited 10 minutes for a job slot in that run, and commit e3fd752 runs it as one
 recipe from the start.
 
@@ -145,6 +154,6 @@ recipe from the start.
 the top: the GDS (the top's merged with the partitions'), the LEF abstract, Liberty at SS, TT and FF, the netlist
 with and without supply pins, SPEF at each corner and the SDC of each mode (func, shift), with the partitions'
 budget table; and the sensor's LEF, Liberty at SS, TT and FF and its behavioural model. It reads each view back with
-the tool that uses it (OpenROAD, OpenSTA, KLayout, Icarus Verilog) and fails on one that cannot be read. Release 1.0's
-views were built and read back in run r10 (runs/r10/handoff_readback.txt); doc/integration.rst is the reference for
+the tool that uses it (OpenROAD, OpenSTA, KLayout, Icarus Verilog) and fails on one that cannot be read. Release 1.1's
+views were built and read back in run r11 (runs/r11/handoff_readback.txt); doc/integration.rst is the reference for
 integrating them. Views are built, not committed.

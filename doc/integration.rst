@@ -702,7 +702,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r11, release 1.1 (runs/r11_release.rst). Case S28 is in the list of pending tests.
+These items stand after run r12, release 1.2 (runs/r12_release.rst). Case S28 is in the list of pending tests.
 
 .. list-table::
    :header-rows: 1
@@ -721,9 +721,9 @@ These items stand after run r11, release 1.1 (runs/r11_release.rst). Case S28 is
        miss (design review, case S28).
      - R10 bench, test=bus_reset_pass
    * - hand-off views
-     - release 1.1's views, written by ``make handoff`` from run r11's final databases and each read back
-       (runs/r11/handoff_readback.txt)
-     - r11
+     - release 1.2's views, written by ``make handoff`` from run r12's final databases and each read back
+       (runs/r12/handoff_readback.txt)
+     - r12
    * - SRAM layout
      - the kit's fakeregfile SRAMs have no layout, so their cells are empty in every GDS
      -
@@ -737,6 +737,9 @@ These items stand after run r11, release 1.1 (runs/r11_release.rst). Case S28 is
 Run r9 closed slew at FF at both partitions (lane 0.3035 ns, switch 0.317 ns at worst), the top's M6 shorts at lane
 1's east edge (0 routing violations after 38 iterations) and the M5 wires over the sensor (make sensor-routing: 0
 shapes outside the pins' windows on the final top).
+
+Run r12 is one ``make signoff`` from an empty build folder on commit 81da344 (release 1.2). Every level ends SIGNOFF
+PASS and every own check passes in that one run, with the figures of run r11 (runs/r12_release.rst).
 
 Run r11 is one ``make signoff`` from an empty build folder, with the top's sign-off made again after a stale pending
 row was removed. It closed flat timing at SS (setup +6.8 ps, hold +6.6 ps), the top's hold (+5.1 ps at SS, +5.7 ps

@@ -598,3 +598,33 @@ area including macros.
      - 0 at global route; 0 routing violations after 64 iterations and one retry
      - passed (sign-off)
      - not recorded
+   * - r12
+     - 81da344
+     - lane
+     - release 1.2: make signoff from an empty build folder at seven threads (runs/r12_release.rst); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS; every figure equals run r11's
+     - +3.2 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r12
+     - 81da344
+     - switch
+     - release 1.2: make signoff from an empty build folder at seven threads; sign-off run with --record: SIGNOFF PASS
+     - +12.4 (sign-off)
+     - 0
+     - +4.9 (FF, sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - r12
+     - 81da344
+     - top
+     - release 1.2: make signoff from an empty build folder; ECO stage clean in its third round; sign-off run with --record: SIGNOFF PASS (29 checks); flat timing, scan flush and every own check pass
+     - +71.3 (sign-off); +6.8 in flat timing
+     - 0
+     - +5.1 at SS, +5.7 at FF (sign-off); flat +6.6 at SS, +4.8 at FF
+     - 0 at global route; 0 routing violations after 64 iterations and one retry
+     - passed (sign-off)
+     - not recorded

@@ -6,58 +6,58 @@ that sends any calendar slot to any tributary slot, with group deskew at a commo
 skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding four hardened lane partitions
 (fom_lane), one hardened switch partition (fom_switch) and the thermal-voltage sensor (fom_tvsensor), with 36 SRAMs.
 
-<img src="runs/r11/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r11">
+<img src="runs/r12/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r12">
 
-Release 1.1 is commit 0e0e44e. Its run, r11 (runs/r11_release.rst), is one `make signoff` from an empty build folder
-on commit 03512d6 followed by `make handoff`; 0e0e44e changes only doc/, runs/ and signoff/pending, where it removes
-the row of the hold miss that run r11 closed, and the top's sign-off run was made again at 0e0e44e (see Status). The table gives the specification's targets against that run; a row that names
-another run has not been measured again since.
+Release 1.2 is commit 81da344. Its run, r12 (runs/r12_release.rst), is one `make signoff` from an empty build folder
+on that commit, followed by `make handoff`, and it gives SIGNOFF PASS at every level with every own check passing.
+The commit after it adds only run r12's record (runs/, this README and doc/integration.rst), none of which a build
+stage reads. The table gives the specification's targets against run r12; a row that names another run has not been
+measured again since.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload (sign-off) | met |
-| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r11) | met |
+| Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r12) | met |
 | Cells: about 113,000 (estimate) | 167,661 at synthesis (lane 33,371 x 4, switch 24,315, top 9,858); 164,158 on the frozen RTL of run r3, the corrected plan (doc/plan.rst, Budgets) | r10, r3 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
-| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r11 | met |
-| Setup at SS: switch | passes in sign-off (+12.4 ps) | r11 | met |
-| Setup at SS: top | passes in sign-off on the partitions' views (+71.3 ps) and in flat timing (+6.8 ps) | r11 | met |
-| Hold at SS, TT and FF | lane +4.8 ps, switch +4.9 ps (at FF), top +5.1 ps at SS, +12.1 ps at TT, +5.7 ps at FF in sign-off; flat timing +6.6 ps at SS and +4.8 ps at FF | r11 | met |
-| Routing: no violation | every level passes in sign-off; the top's detailed route left one short after 64 iterations, which its retry routed clean | r11 | met |
-| DRC and LVS (sign-off) | pass at every level | r11 | met |
-| Slew at most 0.32 ns | lane 0.3083 ns (SS), switch 0.3167 ns (FF), top 0.299 ns (SS, now with the partitions' pins), worst in sign-off | r11 | met |
-| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 40.3 ps and 38.4 ps, top 23.7 ps and 5.6 ps | r11 | met |
-| Utilization: lane 54%, switch 46% | 59.4% and 53.2% at the final stage (make targets) | r11 | met |
-| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r11 | met |
-| Channel use (R8) | 4 channels, at most 60.7% of a layer's tracks (u_lane2/u_lane3, M3), overflow 0 | r11 | met |
+| Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r12 | met |
+| Setup at SS: switch | passes in sign-off (+12.4 ps) | r12 | met |
+| Setup at SS: top | passes in sign-off on the partitions' views (+71.3 ps) and in flat timing (+6.8 ps) | r12 | met |
+| Hold at SS, TT and FF | lane +4.8 ps, switch +4.9 ps (at FF), top +5.1 ps at SS, +12.1 ps at TT, +5.7 ps at FF in sign-off; flat timing +6.6 ps at SS and +4.8 ps at FF | r12 | met |
+| Routing: no violation | every level passes in sign-off; the top's detailed route left one short after 64 iterations, which its retry routed clean | r12 | met |
+| DRC and LVS (sign-off) | pass at every level | r12 | met |
+| Slew at most 0.32 ns | lane 0.3083 ns (SS), switch 0.3167 ns (FF), top 0.299 ns (SS, with the partitions' pins), worst in sign-off | r12 | met |
+| Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 40.3 ps and 38.4 ps, top 23.7 ps and 5.6 ps | r12 | met |
+| Utilization: lane 54%, switch 46% | 59.4% and 53.2% at the final stage (make targets) | r12 | met |
+| Channels between partitions: at most 12 um | 10.73 to 11.88 um | r12 | met |
+| Channel use (R8) | 4 channels, at most 60.7% of a layer's tracks (u_lane2/u_lane3, M3), overflow 0 | r12 | met |
 | Die about 1.6:1 | 439.56 x 268.92 um, 1.63:1 | r3 | met |
-| SLVT at most 32% of cells | 5.5% lane, 4.2% switch, 26.9% top (make targets) | r11 | met |
-| Static IR drop: partitions 0.5% each | lane 0.446%, switch 0.350% at worst in sign-off | r11 | met |
-| Static IR drop: 2.5% per rail (top 2.0%) | top 1.558% VDD, 1.723% VSS in sign-off | r11 | met |
-| Static IR drop at the sensor's pins: 1.0% | 0.819% VDD, 0.608% VSS, own script (make sensor-ir) on the final top | r11 | met |
-| Flat timing with the sensor interface, SS and FF | met at SS (setup +6.8 ps, hold +6.6 ps) and FF (hold +4.8 ps), sensor interface included (make flat-timing) | r11 | met |
-| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off and in flat timing | r11 | met |
-| Coverage: 90% of lines and branches | lane 98.6% / 97.5%, switch 100% / 100%, top 98.8% / 98.2% (sign-off's coverage check) | r10 | met |
-| Mutants: 26 of 30 over all modules, 14 of 20 in control | lane 27 of 30 and 20 of 20, switch 27 and 18, top 27 and 15 (sign-off's mutant check) | r10 | met in sign-off |
-| Scan shift through every chain | lane and switch (1,024 bits each) and the top (22 chains, 5,632 bits) pass on sign-off's netlists | r11 | met |
+| SLVT at most 32% of cells | 5.5% lane, 4.2% switch, 26.9% top (make targets) | r12 | met |
+| Static IR drop: partitions 0.5% each | lane 0.446%, switch 0.350% at worst in sign-off | r12 | met |
+| Static IR drop: 2.5% per rail (top 2.0%) | top 1.558% VDD, 1.723% VSS in sign-off | r12 | met |
+| Static IR drop at the sensor's pins: 1.0% | 0.819% VDD, 0.608% VSS, own script (make sensor-ir) on the final top | r12 | met |
+| Flat timing with the sensor interface, SS and FF | met at SS (setup +6.8 ps, hold +6.6 ps) and FF (hold +4.8 ps), sensor interface included (make flat-timing) | r12 | met |
+| Port budgets (shim 450 ps, framer 500 ps, AHB-Lite 1.1 ns) | in the SDC; met in the top's sign-off and in flat timing | r12 | met |
+| Coverage: 90% of lines and branches | lane 98.6% / 97.5%, switch 100% / 100%, top 98.8% / 98.2% (sign-off's coverage check) | r12 | met |
+| Mutants: 26 of 30 over all modules, 14 of 20 in control | lane 27 of 30 and 20 of 20, switch 27 and 18, top 27 and 15 (sign-off's mutant check) | r12 | met in sign-off |
+| Scan shift through every chain | lane and switch (1,024 bits each) and the top (22 chains, 5,632 bits) pass on sign-off's netlists | r12 | met |
 
 ## Status
 
-In run r11 every level's figures pass. `make signoff` gives SIGNOFF PASS at the lane (28 checks) and the switch
-(28). Its top step ended SIGNOFF FAIL on one item alone: signoff/pending still listed run r10's hold miss (top:slack),
-and the signoff command fails a pending row under which nothing fails. Commit 0e0e44e removes that row and changes
-no file that a build reads; the top's sign-off run made again on run r11's build at that commit gives
-SIGNOFF PASS (29 checks, runs/r11/top_signoff_0e0e44e.txt). Every own check passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use,
-latency, the R4 run and scan shift at every level. Release 1.1 is therefore signed off by the signoff command at every
-level, by two sign-off runs of the top on one build rather than by one `make signoff` alone.
+Signed off. Run r12, one `make signoff SIGNOFF_FLAGS=--record THREADS=7` from an empty build folder on commit 81da344,
+gives SIGNOFF PASS at the lane (28 checks), the switch (28) and the top (29), in both modes, and every own check
+passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use, latency, the R4 run and scan
+shift at every level (runs/r12_release.rst). Its figures equal run r11's; `--record` left runs/signoff.csv as it was.
+`make handoff` built every view from run r12's final databases and read each back.
 
 Open items:
 
-- One `make signoff` from an empty build folder at commit 0e0e44e, which would give the verdict in a single run, was
-  not made; every stage's inputs at 0e0e44e are those of run r11.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a
   passed page waits lets a map write through early (S28, a listed miss in tests/pending and signoff/pending).
+
+Closed in run r12: one `make signoff` from an empty build folder at the release commit that gives SIGNOFF PASS at
+every level in a single run (run r11 needed a second sign-off run of the top after a stale pending row was removed).
 
 Closed in run r11 (commit 03512d6, runs/r11_release.rst, each class with its report lines before, cause, fix and
 figures after):
@@ -102,10 +102,11 @@ The queue depth stays at 25. Across the depths that give 36 SRAMs (13 to 25) the
 (depth 13 gave 29,513 cells per lane), so no depth comes near 113,000. The excess is in logic that does not scale with
 the depth, and a smaller depth would cut the skew tolerance from 250 ns to 96 ns, which is function.
 
-Earlier runs: run r9 (runs/r9_closure.rst) signed off every level on reused build folders; run r8
-(runs/r8_closure.rst) is `make signoff` from an empty build folder, whose top stopped at 4 M6 shorts at lane 1's east
-edge; runs r5 to r7 (runs/r5_closure.rst to runs/r7_closure.rst) are the closure rounds on the frozen RTL and on the
-swap change.
+Earlier runs: run r11 (runs/r11_release.rst, release 1.1) closed flat timing at SS, the top's hold and the top's scan
+flush, and signed off the top in a second sign-off run on its build; run r9 (runs/r9_closure.rst) signed off every
+level on reused build folders; run r8 (runs/r8_closure.rst) is `make signoff` from an empty build folder, whose top
+stopped at 4 M6 shorts at lane 1's east edge; runs r5 to r7 (runs/r5_closure.rst to runs/r7_closure.rst) are the
+closure rounds on the frozen RTL and on the swap change.
 
 ## Tools
 
@@ -132,7 +133,7 @@ the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies
 runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
-GDS, extraction); run r11 (runs/r11_release.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
+GDS, extraction); run r12 (runs/r12_release.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
 final databases into build/handoff and reads each back with the tool that uses it (doc/integration.rst describes
 them), and `make pictures` draws each routed level before fill.
 
@@ -154,6 +155,6 @@ recipe from the start.
 the top: the GDS (the top's merged with the partitions'), the LEF abstract, Liberty at SS, TT and FF, the netlist
 with and without supply pins, SPEF at each corner and the SDC of each mode (func, shift), with the partitions'
 budget table; and the sensor's LEF, Liberty at SS, TT and FF and its behavioural model. It reads each view back with
-the tool that uses it (OpenROAD, OpenSTA, KLayout, Icarus Verilog) and fails on one that cannot be read. Release 1.1's
-views were built and read back in run r11 (runs/r11/handoff_readback.txt); doc/integration.rst is the reference for
+the tool that uses it (OpenROAD, OpenSTA, KLayout, Icarus Verilog) and fails on one that cannot be read. Release 1.2's
+views were built and read back in run r12 (runs/r12/handoff_readback.txt); doc/integration.rst is the reference for
 integrating them. Views are built, not committed.

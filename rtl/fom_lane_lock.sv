@@ -137,16 +137,18 @@ module fom_lane_lock
                 multiframe_next = multiframe + 5'd1;
                 if (start) begin
                   missed_next = 1'b0;
+                  last_omf_next = omf;
+                  last_omf_known_next = 1'b1;
                   if (multiframe_locked) begin
+                    // an omf against the count is no reference for the next change
                     if (omf != multiframe_next[4]) begin
                       multiframe_locked_next = 1'b0;
+                      last_omf_known_next = 1'b0;
                     end
                   end else if (last_omf_known && (omf != last_omf)) begin
                     multiframe_locked_next = 1'b1;
                     multiframe_next = {omf, 4'd0};
                   end
-                  last_omf_next = omf;
-                  last_omf_known_next = 1'b1;
                 end else begin
                   last_omf_known_next = 1'b0;
                   if (missed) begin

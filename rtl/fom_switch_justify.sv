@@ -102,8 +102,9 @@ module fom_switch_justify
     end
   end
 
-  // A lane learns which slots the page reads from its pops, so a group needs one read round on the active page
-  // before it can take the next one without a skipped round.
+  // A lane learns which slots the page reads from its pops, so a group needs one whole read round on the active page
+  // before it can take the next one without a skipped round. A strobe error cuts the running round, so it clears
+  // the record.
   always_comb begin
     swap_ready = 1'b1;
     for (int g = 0; g < GROUPS; g++) begin
@@ -149,7 +150,7 @@ module fom_switch_justify
 
       for (int g = 0; g < GROUPS; g++) begin
         group_skip[g] <= round_start & (group_mode[g] == MODE_SKIP);
-        if (!run_q[g] || (swap_apply && !round_start)) begin
+        if (!run_q[g] || phase_set || (swap_apply && !round_start)) begin
           page_read_q[g] <= 1'b0;
         end else if (round_start && swap_apply) begin
           page_read_q[g] <= group_mode[g] == MODE_READ;

@@ -50,6 +50,8 @@ module fom_top (
 
   logic               core_reset_n;
   logic               host_reset_n;
+  logic [1:0]         host_reset_delay;
+  logic               bridge_reset_n;
 
   // lane buses and status
   logic [3:0][1:0]    lane_arm;
@@ -159,12 +161,15 @@ module fom_top (
     .rst_out_n(core_reset_n)
   );
 
-  fom_reset_sync u_host_reset_sync (
-    .clk      (hclk),
-    .rst_in_n (hresetn),
-    .test_mode(test_mode),
-    .rst_out_n(host_reset_n)
-  );
+  // hresetn is synchronous to hclk, so the bridge enters reset with the pin and leaves it two cycles after it. A pulse
+  // of any width then resets the whole bridge before the slave hands it the next transfer, and the switch's map port,
+  // a cycle later still, is out of reset before the bridge lets a map write through.
+  always_ff @(posedge hclk) begin
+    host_reset_delay <= {host_reset_delay[0], hresetn};
+  end
+
+  assign host_reset_n = test_mode ? hresetn : host_reset_delay[1];
+  assign bridge_reset_n = test_mode ? hresetn : hresetn && &host_reset_delay;
 
   // lanes
   fom_lane u_lane0 (
@@ -366,8 +371,7 @@ module fom_top (
 
   // ahb-lite slave and bridge
   // ahb-lite releases hresetn on an hclk edge, so the slave takes the pin and
-  // serves a transfer in the first cycle after it; the rest of the hclk
-  // domain follows two cycles later through its synchronizer
+  // serves a transfer in the first cycle after it
   fom_top_ahb u_ahb (
     .hclk            (hclk),
     .host_reset_n    (hresetn),
@@ -401,7 +405,7 @@ module fom_top (
 
   fom_top_bridge u_bridge (
     .hclk            (hclk),
-    .host_reset_n    (host_reset_n),
+    .host_reset_n    (bridge_reset_n),
     .host_start      (host_start),
     .host_address    (host_address),
     .host_write      (host_write),

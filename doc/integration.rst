@@ -288,9 +288,11 @@ ps at SS), so the top's latency is taken from the table above and not from its m
 Resets
 ------
 
-``rst_n`` resets the core domain and ``hresetn`` the AHB-Lite domain. Both are asynchronous inputs, active low. Each
-passes a two-flop synchronizer in the top, and every flop has a synchronous reset, so the clock of a domain must run
-while its reset is held.
+``rst_n`` resets the core domain and ``hresetn`` the AHB-Lite domain, both active low. ``rst_n`` is asynchronous. It
+passes a two-flop synchronizer in the top, and the functional SDC bounds its delay to the first synchronizer stage to
+1 ns with no hold check. ``hresetn`` must be asserted and released synchronously to ``hclk``. It is timed as an
+AHB-Lite input within the 1.1 ns budget, with hold. Every flop has a synchronous reset, so the clock of a domain must
+run while its reset is held.
 
 .. list-table::
    :header-rows: 1
@@ -305,13 +307,12 @@ while its reset is held.
    * - AHB-Lite slave
      - serves a transfer in the first ``hclk`` cycle after ``hresetn`` rises, since it takes ``hresetn`` directly
    * - core_ready (STATUS bit 0)
-     - 16 ``hclk`` cycles after the core domain has left reset
+     - 16 ``clk`` cycles after the core half of the bridge has left reset
 
 No order between the two resets is required. The Interface document, section Resets, gives what a reset of either
-domain alone does, and the bench tests each reset alone in mid-traffic. Software must wait for core_ready before it accesses the core domain, because such
-accesses, map writes and swaps get an ERROR response until then. In the functional SDC each reset port has a 1 ns
-bound to its first synchronizer stage and no hold check. In test mode each synchronizer passes its reset input
-through, so scan controls the resets.
+domain alone does, and the bench tests each reset alone in mid-traffic. Software must wait for core_ready before it
+accesses the core domain, because such accesses, map writes and swaps get an ERROR response until then. In test mode
+each synchronizer passes its reset input through, so scan controls the resets.
 
 Power
 -----
@@ -462,7 +463,7 @@ register the remaining 0.4 ns, except where the top adds wire to the requirement
      - 0.50
      - 3.0
      - requirement
-   * - top: AHB-Lite and ``irq``
+   * - top: AHB-Lite, ``hresetn`` included, and ``irq``
      - ``hclk``
      - 1.10
      - 3.0
@@ -472,7 +473,7 @@ register the remaining 0.4 ns, except where the top adds wire to the requirement
      - 0.30 (0.75)
      - 3.0
      - 30% of the period
-   * - top: ``rst_n``, ``hresetn``
+   * - top: ``rst_n``
      - asynchronous
      - 1.0 to the first stage
      - 3.0

@@ -161,13 +161,15 @@ per round, one block every 12.8 ns on average, and any run of consecutive TS is 
 
 The cycle in which ``odu_mfs`` is high at the port carries schedule cycle 0. The block for a schedule cycle is
 prepared eleven cycles ahead, so the design predicts each strobe from the previous one. After a reset, the first
-strobe sets the phase and the outputs stay invalid until the next period begins. A strobe in any other cycle than
+strobe sets the phase and the outputs stay invalid until the next period begins. No round is decided before the first
+strobe, so a group that starts before it stops with overflow once its queues fill. A strobe in any other cycle than
 the predicted one counts as a strobe error and sets the phase anew. The outputs are then invalid from the second cycle
-after that strobe for one period. The switch decides each round, its mode and its page, 12 cycles before the round's
-output cycle 0 reaches the port, and a strobe takes effect in the cycle after it reaches the port. The first round
-that the switch decides after a strobe error is therefore round 2 of the new period, and every running group skips
-it so that the heads reload. A missing strobe is not an error, and the schedule runs on its prediction.
-``odu_valid`` is low in every idle cycle.
+after that strobe until the next period begins. The rounds decided in that time are read as usual, and their blocks
+are lost. The switch decides each round, its mode and its page, 12 cycles before the round's output cycle 0 reaches
+the port, and a strobe takes effect in the cycle after it reaches the port. The first round that the switch decides
+after a strobe error is therefore round 2 of the new period, and every running group skips it so that the heads
+reload. A missing strobe is not an error, and the schedule runs on its prediction. ``odu_valid`` is low in every idle
+cycle.
 
 Connection map
 --------------
@@ -195,12 +197,42 @@ The map holds two pages of 160 entries, one per TS. One page is active and the o
      - Calendar slot (0 to 19).
 
 Software writes an entry through the MAP window. The write lands in the inactive page. A swap request then starts
-the page check, which reads both pages during idle cycles and applies three rules:
+the page check, which applies three rules:
 
 * No output cycle asks more than four blocks of one lane, because a lane delivers at most four blocks per cycle.
 * No calendar slot appears in more than one valid entry, and no valid entry names a slot above 19.
 * A calendar slot that the active page reads in output cycle C is read by the new page in output cycle C - 2 or
   later. Slots that the active page does not read are free, and so is every slot while no page is active.
+
+The check reads one map word, the 16 entries of one output cycle, at a time and scans it entry by entry, which takes
+19 cycles a word. It reads the ten words of the new page and, while a page is active, 24 more for the third rule.
+These are words 3 to 9 of the active page and then new words 0 to 9 again, with active word C + 3 read after new word
+C (C = 0 to 6). A word is read only in a cycle in which the switch reads no map word for the port. In a round in which
+any group reads, that leaves only the idle cycles at its end, so the check reads one word every second round. Counted
+from the cycle in which ``swap_request`` is high at fom_switch, the check's result follows after these cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Case
+     - Words
+     - Cycles to the result
+   * - No page active
+     - 10
+     - 193 (about 15 rounds)
+   * - A page active, and no group reading
+     - 34
+     - 649 (about 51 rounds)
+   * - A page active, and a group reading in every round
+     - 34
+     - 865 to 877 (68 or 69 rounds), by the phase of the request in its round
+
+``swap_refused`` is high in that cycle. A passing page's ``swap_done`` follows two cycles later while no strobe has
+set the phase, and otherwise one cycle after the switch decides the first round of the new page. At the top-level
+ports the bridge adds about 25 ``clk`` cycles to these figures, and a passing page adds its wait for the boundary. A
+refused SWAP write against a page that groups read therefore holds the bus for about 900 ``clk`` cycles, and a SWAP
+write with no page active before the first strobe for about 220.
 
 A page that passes becomes active at a round boundary, and no round is skipped for it. The switch announces the
 change in the round before that boundary (the announcing round) with round mode 2'b11 for every instance whose group
@@ -304,9 +336,10 @@ announces a page change, and a page that passes meanwhile is announced in a late
 Registers
 ---------
 
-The register window is 4 KiB. Decoding uses ``haddr[11:0]``. Only word accesses (``hsize`` = 2) are accepted, and
-any other size gets an ERROR response. Unmapped addresses read as zero and ignore writes. IDLE and BUSY transfers get
-a zero-wait OKAY response. ``hburst`` and ``hprot`` are ignored.
+The register window is 4 KiB. Decoding uses ``haddr[11:0]``. Only word accesses (``hsize`` = 2) are accepted, and any
+other size gets an ERROR response. Unmapped addresses read as zero and ignore writes, with no wait state. Bits that a
+register does not name read as zero and ignore writes. IDLE and BUSY transfers get a zero-wait OKAY response.
+``hburst`` and ``hprot`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +380,8 @@ a zero-wait OKAY response. ``hburst`` and ``hprot`` are ignored.
      - RO
      - clk
      - Bit 0 page_valid, bit 1 active_page, bit 4 last swap refused, bit 5 lane overload, bit 6 duplicate or bad slot,
-       bit 7 slot read more than two output cycles earlier than in the active page.
+       bit 7 slot read more than two output cycles earlier than in the active page. Bits 5 to 7 are set for every
+       rule that the refused page breaks.
    * - 0x020
      - SENSOR_CONTROL
      - RW
@@ -422,7 +456,7 @@ Lane status registers
      - Bits 15:0, saturating.
    * - 4
      - LOCK_LOSSES
-     - Bits 15:0, saturating.
+     - Bits 15:0, saturating. Counts each end of the locked state (frame and multiframe lock together) once.
    * - 32 + S
      - CALENDAR[S]
      - Bits 15:0 client of calendar A and bits 31:16 client of calendar B in slot S (S = 0 to 19).
@@ -514,7 +548,8 @@ Where requests meet
        LANE_STATUS register R = 5 to 31 or 52 to 63)
      - Ignored like any unmapped address. The address reads as zero and never reaches another entry or register.
    * - A SENSOR_CONTROL start while a conversion is busy
-     - Ignored together with its select bit. The running conversion ends with its own select.
+     - The start is ignored. SENSOR_CONTROL takes the written enable and select, and the running conversion ends with
+       the select that it started with.
    * - Clearing SENSOR_CONTROL.enable in the cycle in which the conversion ends
      - The order is free. The conversion either ends (SENSOR_RESULT holds the new code with valid set, and sensor_done
        is set) or is aborted (valid clear, the old code, no sensor_done). Valid and sensor_done always agree.
@@ -694,7 +729,7 @@ fom_switch
    * - ``swap_done``, ``swap_refused``, ``swap_reason[2:0]``
      - out
      - Pulse at the end of a swap, with the reason of a refusal (bit 0 lane overload, bit 1 duplicate or bad slot,
-       bit 2 slot moved more than two output cycles earlier).
+       bit 2 slot moved more than two output cycles earlier), set for every rule that the refused page breaks.
    * - ``page_valid``, ``active_page``
      - out
      - Page state. page_valid is low after a core reset.

@@ -45,10 +45,14 @@ Top-level ports
      - out
      - clk
      - Output position P in bits 66P+65 to 66P.
-   * - ``hclk``, ``hresetn``
+   * - ``hclk``
      - in
      -
-     - AHB-Lite clock (400 MHz, asynchronous to ``clk``) and active-low reset.
+     - AHB-Lite clock (400 MHz, asynchronous to ``clk``).
+   * - ``hresetn``
+     - in
+     - hclk
+     - AHB-Lite reset, active low, asserted and released synchronously to ``hclk``.
    * - ``hsel``, ``haddr[31:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
        ``hwdata[31:0]``, ``hready``
      - in
@@ -204,12 +208,10 @@ the page check, which applies three rules:
 * A calendar slot that the active page reads in output cycle C is read by the new page in output cycle C - 2 or
   later. Slots that the active page does not read are free, and so is every slot while no page is active.
 
-The check reads one map word, the 16 entries of one output cycle, at a time and scans it entry by entry, which takes
-19 cycles a word. It reads the ten words of the new page and, while a page is active, 24 more for the third rule.
-These are words 3 to 9 of the active page and then new words 0 to 9 again, with active word C + 3 read after new word
-C (C = 0 to 6). A word is read only in a cycle in which the switch reads no map word for the port. In a round in which
-any group reads, that leaves only the idle cycles at its end, so the check reads one word every second round. Counted
-from the cycle in which ``swap_request`` is high at fom_switch, the check's result follows after these cycles:
+The check reads one map word, the 16 entries of one output cycle, in a cycle in which the port needs none, and
+scans it in 19 cycles. It reads the ten words of the new page and, while a page is active, 24 more for the third
+rule. While any group reads, only the idle cycles at the end of a round are free, so the check then reads one word
+every second round. Counted from the cycle in which ``swap_request`` is high at fom_switch, the result comes after:
 
 .. list-table::
    :header-rows: 1
@@ -217,22 +219,19 @@ from the cycle in which ``swap_request`` is high at fom_switch, the check's resu
 
    * - Case
      - Words
-     - Cycles to the result
+     - Cycles (rounds)
    * - No page active
      - 10
-     - 193 (about 15 rounds)
-   * - A page active, and no group reading
+     - 193 (15)
+   * - A page active, no group reading
      - 34
-     - 649 (about 51 rounds)
-   * - A page active, and a group reading in every round
+     - 649 (51)
+   * - A page active, groups reading
      - 34
-     - 865 to 877 (68 or 69 rounds), by the phase of the request in its round
+     - 865 to 877 (68 or 69)
 
-``swap_refused`` is high in that cycle. A passing page's ``swap_done`` follows two cycles later while no strobe has
-set the phase, and otherwise one cycle after the switch decides the first round of the new page. At the top-level
-ports the bridge adds about 25 ``clk`` cycles to these figures, and a passing page adds its wait for the boundary. A
-refused SWAP write against a page that groups read therefore holds the bus for about 900 ``clk`` cycles, and a SWAP
-write with no page active before the first strobe for about 220.
+The SWAP write holds the bus through the check and about 25 ``clk`` cycles more at the ports, and a passing page
+also waits for its boundary.
 
 A page that passes becomes active at a round boundary, and no round is skipped for it. The switch announces the
 change in the round before that boundary (the announcing round) with round mode 2'b11 for every instance whose group

@@ -2731,6 +2731,133 @@ module fom_tb;
     core_reset_during_check();
   endtask
 
+  // hresetn falls between two hclk edges and is sampled low at exactly edges rising edges, then list entries 0 to
+  // count-1 run from the first cycle after it rises
+  task automatic short_bus_reset(int edges, int count);
+    @(posedge hclk);
+    #0.1;
+    hresetn = 1'b0;
+    wait_hclk(edges);
+    #0.1;
+    hresetn = 1'b1;
+    u_ahb.start_now = 1'b1;
+    u_ahb.run(count);
+  endtask
+
+  // a map write in the first cycle after a short hresetn pulse lands in the inactive page, which the SWAP after it
+  // brings to the port
+  task automatic short_reset_map_write(int edges, int ts);
+    int target;
+    int held;
+    int earlier_errors;
+    logic [8:0] stored;
+    target = inactive_page();
+    page[target] = page[active_page];
+    write_page(target);
+    stored = page[target][ts];
+    if (!stored[8]) begin
+      fail($sformatf("bench: TS %0d is not mapped on the running page", ts));
+    end
+
+    refused_window = 1'b1;
+    u_ahb.list_write[0] = 1'b1;
+    u_ahb.list_address[0] = ADDRESS_MAP + 4 * ts;
+    u_ahb.list_wdata[0] = 32'h0;
+    u_ahb.list_size[0] = 3'd2;
+    short_bus_reset(edges, 1);
+    held = u_ahb.list_waits[0] + u_ahb.list_address_waits[0];
+    $display("map write to TS %0d in the first cycle after a %0d-edge hresetn pulse: %s after %0d wait states", ts,
+             edges, u_ahb.list_error[0] ? "ERROR" : "OKAY", held);
+    if (u_ahb.completed != 1 || u_ahb.list_error[0]) begin
+      fail($sformatf("map write in the first cycle after a %0d-edge hresetn pulse: completed %0d, error %0d", edges,
+                     u_ahb.completed, u_ahb.list_error[0]));
+    end
+
+    // the port takes the new page once a round follows it, or 64 cycles after the SWAP write
+    page[target][ts] = 9'h0;
+    earlier_errors = errors;
+    swap_take(target);
+    while (swap_pending) begin
+      @(posedge clk);
+    end
+    wait_rounds(4);
+    if (errors != earlier_errors) begin
+      fail($sformatf("TS %0d at the framer port after the SWAP does not follow the map write issued in the first cycle after a %0d-edge hresetn pulse",
+                     ts, edges));
+
+      // the bench follows the map as written, so that the later cases report on their own
+      page[active_page][ts] = stored;
+    end
+    refused_window = 1'b0;
+    full_rate(10, $sformatf("after the map write that followed a %0d-edge hresetn pulse", edges));
+  endtask
+
+  // a core-domain write in the first cycle after a short hresetn pulse is answered and takes effect; a bus that
+  // hangs ends the test, because every later access would hang too
+  task automatic short_reset_core_write(int edges, logic [31:0] value, output bit hung);
+    int limit;
+    hung = 1'b0;
+    limit = u_ahb.wait_limit;
+    u_ahb.wait_limit = 400;
+    u_ahb.list_write[0] = 1'b1;
+    u_ahb.list_address[0] = ADDRESS_IRQ_ENABLE;
+    u_ahb.list_wdata[0] = value;
+    u_ahb.list_size[0] = 3'd2;
+    short_bus_reset(edges, 1);
+    u_ahb.wait_limit = limit;
+    if (u_ahb.completed != 1) begin
+      fail($sformatf("IRQ_ENABLE write in the first cycle after a %0d-edge hresetn pulse is never answered: hreadyout stays low",
+                     edges));
+      hung = 1'b1;
+
+      // a long hresetn frees the bus, so that the diagnostics can read
+      @(posedge hclk);
+      #0.1;
+      hresetn = 1'b0;
+      wait_hclk(8);
+      #0.1;
+      hresetn = 1'b1;
+      wait_hclk(8);
+      return;
+    end
+    $display("IRQ_ENABLE write in the first cycle after a %0d-edge hresetn pulse: %s after %0d wait states", edges,
+             u_ahb.list_error[0] ? "ERROR" : "OKAY", u_ahb.list_waits[0]);
+    if (u_ahb.list_error[0]) begin
+      fail($sformatf("IRQ_ENABLE write in the first cycle after a %0d-edge hresetn pulse got an ERROR response",
+                     edges));
+    end
+    reg_expect(ADDRESS_IRQ_ENABLE, 32'hFFFF_FFFF, value,
+               $sformatf("IRQ_ENABLE written in the first cycle after a %0d-edge hresetn pulse", edges));
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+  endtask
+
+  // hresetn pulses of one, two and three sampled hclk edges with the groups running, each followed in its first
+  // cycle by a map write and then a SWAP, then by IRQ_ENABLE writes
+  task automatic test_bus_reset_short();
+    int delays [INSTANCES] = '{default: 0};
+    longint lag [INSTANCES] = '{default: 0};
+    int ahead [INSTANCES] = '{default: 18};
+    int groups [INSTANCES] = '{0, 0, 1, 1, 2, 2, 3, 3};
+    bit hung;
+    watchdog_cycles = 300000;
+    setup_streams(200, 0, delays, lag, ahead, 257, NOMINAL_NUMERATOR, NOMINAL_DENOMINATOR);
+    map_rotated(0);
+    bring_up(groups);
+    lock_all(8'hFF);
+    arm_all(8'h0F, 257);
+    wait_rounds(20);
+
+    short_reset_map_write(1, 1);
+    short_reset_map_write(2, 42);
+    short_reset_map_write(3, 83);
+
+    short_reset_core_write(2, 32'h15, hung);
+    if (hung) begin
+      return;
+    end
+    short_reset_core_write(1, 32'h2A, hung);
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
@@ -2784,6 +2911,7 @@ module fom_tb;
       "reset_check": test_reset_check();
       "reset_swap": test_reset_swap();
       "bus_reset_pass": test_bus_reset_pass();
+      "bus_reset_short": test_bus_reset_short();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

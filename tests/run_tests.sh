@@ -130,6 +130,7 @@ r10() {
     run_bench $depth +test=reset_check || status=1
     run_bench $depth +test=reset_swap || status=1
     run_bench $depth +test=bus_reset_pass || status=1
+    run_bench $depth +test=bus_reset_short || status=1
   done
   return $status
 }

@@ -2858,6 +2858,220 @@ module fom_tb;
     short_reset_core_write(1, 32'h2A, hung);
   endtask
 
+  // Levels that time the strobe of test strobe_cut_swap, in the RTL alone like the probes above.
+`ifdef FOM_RTL_PROBES
+  wire probe_round_start = dut.u_switch.round_start;
+  wire [6:0] probe_schedule_count = dut.u_switch.u_schedule.count_q;
+  wire probe_phase_set = dut.u_switch.phase_set;
+  wire [15:0] probe_mode_next = dut.u_switch.mode_next;
+  wire probe_check_grant = dut.u_switch.check_read_grant;
+  wire probe_swap_pending = dut.u_switch.u_sequencer.swap_pending_q;
+`else
+  wire probe_round_start = 1'b0;
+  wire [6:0] probe_schedule_count = 7'd0;
+  wire probe_phase_set = 1'b0;
+  wire [15:0] probe_mode_next = 16'h0;
+  wire probe_check_grant = 1'b0;
+  wire probe_swap_pending = 1'b0;
+`endif
+
+  // map words that a page check reads, ten of the new page, seven to mark the running page, then ten and seven
+  localparam int CHECK_WORDS = 34;
+
+  // each lane reads its first instance, then its second, bank by bank (slot S in bank S mod banks) in output cycles
+  // 0 to 9, four TS a cycle
+  function automatic void map_banks_packed(int index);
+    int banks;
+    int order;
+    banks = fom_pkg::banks_per_instance(fom_pkg::QUEUE_DEPTH);
+    for (int lane = 0; lane < 4; lane++) begin
+      order = 0;
+      for (int member = 0; member < 2; member++) begin
+        for (int bank = 0; bank < banks; bank++) begin
+          for (int slot = bank; slot < SLOTS; slot += banks) begin
+            page[index][order / 4 + 10 * (4 * lane + order % 4)] = entry(2 * lane + member, slot);
+            order++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  // every TS of page from, read the given output cycles earlier; cycles 0 and 1 wrap to the end of the round
+  function automatic void map_earlier(int index, int from, int cycles);
+    for (int ts = 0; ts < TS_COUNT; ts++) begin
+      page[index][(ts % 10 + 10 - cycles) % 10 + 10 * (ts / 10)] = page[from][ts];
+    end
+  endfunction
+
+  function automatic int schedule_round(int count);
+    for (int round = 0; round < 10; round++) begin
+      if (count == (128 * round) / 10) begin
+        return round;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit any_member_mode(logic [15:0] modes, logic [1:0] mode);
+    for (int stream = 0; stream < INSTANCES; stream++) begin
+      if (instance_member[stream] && modes[2 * stream +: 2] == mode) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The strobe reaches the port offset cycles after the switch decides the round that follows the check's last map
+  // read. It cuts that read round after its first output cycles, every group skips round 2 of the new period, and the
+  // check passes before round 3 is decided, so the passed page waits for its announcement with the group's last read
+  // round cut. That round does not tell the lanes which slots the page leaves unread, so round 3 must not announce.
+  task automatic cut_strobe(int offset);
+    int grants;
+    longint decided;
+    logic [15:0] cut_modes;
+    longint boundary [4];
+    logic [15:0] modes [4];
+    bit pending [4];
+    int round [4];
+    longint applied;
+    int applied_round;
+    grants = 0;
+    while (grants < CHECK_WORDS) begin
+      @(negedge clk);
+      grants += int'(probe_check_grant);
+    end
+
+    // the strobe
+    do begin
+      @(negedge clk);
+    end while (!probe_round_start);
+    decided = cycle;
+    cut_modes = probe_mode_next;
+    u_framer.strobe_at = decided + offset - 1;
+    $display("page check ends, round %0d decided at cycle %0d, strobe at the port %0d cycles later",
+             schedule_round(int'(probe_schedule_count)), decided, offset);
+    if (!any_member_mode(cut_modes, 2'b01)) begin
+      fail($sformatf("bench: no group reads the round decided at cycle %0d, which the strobe cuts", decided));
+    end
+    do begin
+      @(negedge clk);
+    end while (!probe_phase_set);
+    if (cycle != decided + offset + 1) begin
+      fail($sformatf("bench: the strobe set the phase at cycle %0d, expected %0d", cycle, decided + offset + 1));
+    end
+
+    // rounds 2 to 5 of the new period
+    applied = -1;
+    for (int k = 0; k < 4; k++) begin
+      do begin
+        @(negedge clk);
+        if (probe_swap_done && applied < 0) begin
+          applied = cycle - 1;
+        end
+      end while (!probe_round_start);
+      boundary[k] = cycle;
+      modes[k] = probe_mode_next;
+      pending[k] = probe_swap_pending;
+      round[k] = schedule_round(int'(probe_schedule_count));
+    end
+    wait_cycles(2);
+    if (probe_swap_done && applied < 0) begin
+      applied = cycle - 1;
+    end
+    applied_round = -1;
+    for (int k = 0; k < 4; k++) begin
+      if (applied == boundary[k]) begin
+        applied_round = round[k];
+      end
+    end
+    $display("rounds 2 to 4 of the new period have modes 0x%04h, 0x%04h and 0x%04h, and the page applies at round %0d",
+             modes[0], modes[1], modes[2], applied_round);
+
+    // the case as built
+    if (round[0] != 2 || any_member_mode(modes[0], 2'b01) || any_member_mode(modes[0], 2'b11)) begin
+      fail($sformatf("bench: round %0d, the first after the strobe, has modes 0x%04h", round[0], modes[0]));
+    end
+    if (pending[0] || !pending[1]) begin
+      fail($sformatf("bench: the page check did not pass between the decisions of rounds 2 and 3 (waiting %0d, %0d)",
+                     pending[0], pending[1]));
+    end
+
+    if (any_member_mode(modes[1], 2'b11)) begin
+      fail($sformatf("round 3 of the new period announces the page (modes 0x%04h), although the last read round was cut by the strobe",
+                     modes[1]));
+    end
+    if (applied_round < 0) begin
+      fail("the page does not apply by round 5 of the new period");
+    end
+  endtask
+
+  // one SWAP to the page read two output cycles earlier, with the strobe of cut_strobe
+  task automatic strobe_cut_swap(int offset);
+    int target;
+    logic [31:0] data;
+    int underruns [INSTANCES];
+    for (int stream = 0; stream < INSTANCES; stream++) begin
+      reg_read(lane_register(stream, 2), data);
+      underruns[stream] = int'(data[15:0]);
+    end
+    target = inactive_page();
+    map_earlier(target, active_page, 2);
+    write_page(target);
+    fork
+      swap_take(target);
+      cut_strobe(offset);
+    join
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h1 << IRQ_STROBE_ERROR, 32'h1 << IRQ_STROBE_ERROR, "strobe_error");
+    reg_write(ADDRESS_IRQ_STATUS, 32'h1 << IRQ_STROBE_ERROR);
+    for (int stream = 0; stream < INSTANCES; stream++) begin
+      reg_read(lane_register(stream, 2), data);
+      if (int'(data[15:0]) != underruns[stream]) begin
+        fail($sformatf("instance %0d counts %0d underruns in the swap with the strobe %0d cycles after a round decision",
+                       stream, int'(data[15:0]) - underruns[stream], offset));
+      end
+    end
+
+    // the port carries the new page once the period after the strobe has passed
+    wait_until(strobe_error_cycle + 128);
+    wait_rounds(10);
+    full_rate(20, $sformatf("after the swap with the strobe %0d cycles after a round decision", offset));
+    if (swap_pending || port_page != target) begin
+      fail($sformatf("the port does not follow page %0d after the swap with the strobe %0d cycles after a round decision",
+                     target, offset));
+    end
+  endtask
+
+  // Four groups of two members 40 cycles apart at 3/2 blocks a cycle, on a page that reads the slots of each
+  // instance bank by bank. Three swaps to a page read two output cycles earlier, each with its page check ending
+  // across an off-cycle strobe placed one, two or four cycles after a read round's decision.
+  task automatic test_strobe_cut_swap();
+    int delays [INSTANCES] = '{0, 12, 24, 36, 40, 52, 64, 76};
+    longint lag [INSTANCES] = '{default: 0};
+    int ahead [INSTANCES] = '{default: 18};
+    int groups [INSTANCES] = '{0, 1, 2, 3, 0, 1, 2, 3};
+    int offsets [3] = '{2, 1, 4};
+    watchdog_cycles = 200000;
+`ifndef FOM_RTL_PROBES
+    fail("test strobe_cut_swap needs the bench built with FOM_RTL_PROBES");
+    return;
+`endif
+    setup_streams(200, 0, delays, lag, ahead, 257, 3, 2);
+    map_banks_packed(0);
+    bring_up(groups);
+    lock_all(8'hFF);
+    arm_all(8'h0F, 257);
+    wait_rounds(10);
+    full_rate(20, "on the page read bank by bank");
+    foreach (offsets[k]) begin
+      strobe_cut_swap(offsets[k]);
+    end
+    end_checks(-1);
+    for (int group = 0; group < 4; group++) begin
+      expect_status(group, GROUP_RUNNING, 3'b000, "a group after the swaps across a strobe error");
+    end
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
@@ -2912,6 +3126,7 @@ module fom_tb;
       "reset_swap": test_reset_swap();
       "bus_reset_pass": test_bus_reset_pass();
       "bus_reset_short": test_bus_reset_short();
+      "strobe_cut_swap": test_strobe_cut_swap();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

@@ -20,6 +20,7 @@ module fom_tb_framer
   bit dump_started;
   bit skip_reported [GROUPS];
   longint phase_cycle;
+  longint strobe_at;
 
   initial begin
     odu_mfs = 1'b0;
@@ -29,6 +30,7 @@ module fom_tb_framer
     dump_started = 1'b0;
     schedule_cycle = 0;
     phase_cycle = 0;
+    strobe_at = -1;
     round_start = 0;
     previous_round_start = 0;
     for (int group = 0; group < GROUPS; group++) begin
@@ -46,6 +48,13 @@ module fom_tb_framer
         next_strobe = next_strobe + 128;
       end
     end
+
+    // a strobe placed by a test, from which the period runs on
+    if (cycle == strobe_at) begin
+      next_strobe = strobe_at;
+      strobe_at = -1;
+    end
+
     if (cycle == next_strobe) begin
       odu_mfs <= 1'b1;
       next_strobe = next_strobe + 128;

@@ -131,6 +131,7 @@ r10() {
     run_bench $depth +test=reset_swap || status=1
     run_bench $depth +test=bus_reset_pass || status=1
     run_bench $depth +test=bus_reset_short || status=1
+    run_bench $depth +test=strobe_cut_swap || status=1
   done
   return $status
 }

@@ -341,6 +341,7 @@ module fom_tb;
     source_crc_corrupt_frame[stream] = -1;
     source_missed_start_frame[stream] = -1;
     source_omf_error_frame[stream] = -1;
+    source_omf_line_error_frame[stream] = -1;
     source_hold_index[stream] = -1;
     source_release[stream] = 0;
     overhead_period[stream] = -1;
@@ -3072,6 +3073,110 @@ module fom_tb;
     end
   endtask
 
+  // Instances 0 to 2 feed the same content from frame 15 of a multiframe, so they take multiframe lock at position
+  // 16. The frame start of frame 17 carries OMF 0 on instance 0, under a CRC of the bits sent, and on instance 1 as a
+  // line error under the CRC of the correct bit. Every other frame start is correct, and instance 2 is the reference.
+  // Multiframe lock must end at frame 17 and stay off through frame 18, and no calendar entry may hold the clients of
+  // another slot. With +omf_relock the run goes on to frame 32, the next multiframe boundary, where the lock must come
+  // back with the stream's position, and the three then start as one group. That takes about 1.4 million cycles,
+  // because a multiframe is 32 frames of 81,844 cycles at two blocks per cycle.
+  task automatic test_omf_error();
+    int groups [INSTANCES] = '{0, 0, 0, -1, -1, -1, -1, -1};
+    bit relock;
+    longint first;
+    longint last_period;
+    longint last_frame;
+    longint fed;
+    longint frame;
+    longint deadline;
+    bit multiframe_locked;
+    bit captured;
+    int failed_frame [3];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    relock = $test$plusargs("omf_relock");
+    watchdog_cycles = relock ? 1600000 : 400000;
+    first = period_start(0, 15, 0) - 18;
+    for (int stream = 0; stream < 3; stream++) begin
+      setup_source(stream, 200, first, 64'h7FFF_FFFF_FFFF_FFFF, NOMINAL_NUMERATOR, NOMINAL_DENOMINATOR);
+      failed_frame[stream] = -1;
+    end
+    source_omf_error_frame[0] = 17;
+    source_omf_line_error_frame[1] = 17;
+    map_contiguous(0);
+    bring_up(groups);
+    lock_all(8'h07);
+
+    // LOCK after every overhead block up to position 3 of the last frame, read before the next one
+    last_frame = relock ? 32 : 18;
+    last_period = period_start(0, int'(last_frame), 3) / PERIOD_BLOCKS;
+    for (longint period = period_start(0, 16, 1) / PERIOD_BLOCKS; period <= last_period; period++) begin
+      wait_period(period, 8'h07);
+      wait_cycles(32);
+      frame = period / FRAME_PERIODS;
+      for (int stream = 0; stream < 3; stream++) begin
+        fed = overhead_period[stream];
+        reg_read(lane_register(stream, 0), data);
+        if (overhead_period[stream] != fed || fed != period) begin
+          fail($sformatf("bench: instance %0d fed overhead blocks %0d to %0d during a LOCK read after block %0d",
+                         stream, fed, overhead_period[stream], period));
+        end
+        multiframe_locked = stream == 2 || frame == 16 || frame >= 32;
+        if (multiframe_locked) begin
+          expected = {13'h0, 3'(period % FRAME_PERIODS), 3'h0, 5'(frame % MULTIFRAME_FRAMES), 3'h0, 5'h03};
+          mask = 32'h0007_1F1B;
+        end else begin
+          expected = 32'h1;
+          mask = 32'h1B;
+        end
+        if ((data & mask) != expected && failed_frame[stream] != int'(frame)) begin
+          failed_frame[stream] = int'(frame);
+          fail($sformatf("instance %0d LOCK 0x%08h while the stream is at multiframe position %0d, frame position %0d: expected 0x%08h under mask 0x%08h",
+                         stream, data, frame % MULTIFRAME_FRAMES, period % FRAME_PERIODS, expected, mask));
+        end
+      end
+    end
+
+    // captures: position 16, the reference up to the last frame, and position 0 after the relock
+    for (int stream = 0; stream < 3; stream++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        captured = slot == 16 || (stream == 2 && slot > 16 && slot <= last_frame) || (relock && slot == 0);
+        expected = captured ? {client_b(stream, slot), client_a(stream, slot)} : 32'h0;
+        reg_expect(lane_register(stream, 32 + slot), 32'hFFFF_FFFF, expected,
+                   $sformatf("CALENDAR[%0d] of instance %0d after a wrong OMF at multiframe position 17", slot, stream));
+      end
+      frame = relock ? 32 : stream == 2 ? last_frame : 16;
+      reg_expect(lane_register(stream, 0), 32'h4, {29'h0, calendar_in_use(stream, frame), 2'h0},
+                 "C of the last capture");
+      reg_expect(lane_register(stream, 1), 32'hFFFF, 0, "CRC_ERRORS, as frame 17 comes without multiframe lock");
+      reg_expect(lane_register(stream, 4), 32'hFFFF, stream < 2 ? 1 : 0, "LOCK_LOSSES after a wrong OMF");
+    end
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h3F, 32'h0, "IRQ_STATUS before the group is armed");
+    if (!relock) begin
+      return;
+    end
+
+    // one group at the nominal rate, armed clear of an overhead block
+    for (int stream = 0; stream < 3; stream++) begin
+      source_fast_until[stream] = cycle;
+    end
+    wait_period(last_period + 1, 8'h07);
+    wait_cycles(64);
+    deadline = cycle + 2 * PERIOD_BLOCKS / 3 + 2000;
+    arm(0, int'(last_period) + 2, deadline);
+    while (!group_started[0] && cycle <= deadline) begin
+      @(posedge clk);
+    end
+    wait_rounds(20);
+    expect_status(0, GROUP_RUNNING, 3'b000, "a group whose members took multiframe lock again");
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h1 << IRQ_SKEW_ERROR, 32'h0, "skew_error of a group after the relock");
+    for (int stream = 0; stream < 3; stream++) begin
+      reg_expect(lane_register(stream, 0), 32'h1B, 32'h1B, "LOCK of a running member after the relock");
+    end
+    full_rate(50, "after the relock");
+  endtask
+
   initial begin
     cycle = 0;
     errors = 0;
@@ -3127,6 +3232,7 @@ module fom_tb;
       "bus_reset_pass": test_bus_reset_pass();
       "bus_reset_short": test_bus_reset_short();
       "strobe_cut_swap": test_strobe_cut_swap();
+      "omf_error": test_omf_error();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);

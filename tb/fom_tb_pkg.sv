@@ -95,6 +95,7 @@ package fom_tb_pkg;
   int source_crc_corrupt_frame [INSTANCES];
   int source_missed_start_frame [INSTANCES];
   int source_omf_error_frame [INSTANCES];
+  int source_omf_line_error_frame [INSTANCES];
   longint fed_cycle [INSTANCES][4096];
   int fed_seq [INSTANCES][4096];
   longint overhead_period [INSTANCES];
@@ -238,6 +239,10 @@ package fom_tb_pkg;
     position = int'(period % FRAME_PERIODS);
     payload = overhead_payload(stream, frame, position);
     if (position == 0) begin
+      // a line error, under the CRC of the bit as it was meant
+      if (source_omf_line_error_frame[stream] == int'(frame)) begin
+        payload[9] = ~payload[9];
+      end
       return {2'b10, payload};
     end
     if (position == 2) begin

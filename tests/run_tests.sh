@@ -132,6 +132,11 @@ r10() {
     run_bench $depth +test=bus_reset_pass || status=1
     run_bench $depth +test=bus_reset_short || status=1
     run_bench $depth +test=strobe_cut_swap || status=1
+    run_bench $depth +test=omf_error || status=1
+    # the relock waits for the next multiframe, about eight minutes, and the lock unit has no depth parameter
+    if [ "$depth" = 25 ]; then
+      run_bench $depth +test=omf_error +omf_relock || status=1
+    fi
   done
   return $status
 }

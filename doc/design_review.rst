@@ -324,14 +324,14 @@ or run that shows the case, and the status of each is kept in the README.
      - Medium
      - The core half's idle level is low from the SWAP's request until at least ten ``clk`` cycles after swap_done or
        swap_refused, so after ``hresetn`` a map write waits for the activation and lands in the page left inactive
-       (plan, Resets). The bridge already works so. The assertion map_write_outside_swap in the switch fails if a map
-       write arrives while a check runs or a passed page waits.
+       (plan, Resets). The hclk half of the bridge enters reset with the ``hresetn`` pin, so a pulse of one or two
+       ``hclk`` cycles resets it before the slave takes the next transfer. The assertion map_write_outside_swap in
+       the switch fails if a map write arrives while a check runs or a passed page waits.
      - Bench run test=bus_reset_pass (tests/run_tests.sh r10): ``hresetn`` for two ``hclk`` cycles from the first
        ``hclk`` edge after the check passes, while the page waits for its boundary, then a map write and a SWAP
-       write in the first cycle after it. Listed miss (tests/pending): the map write ends OKAY with no wait state and
-       reaches the switch on the page about to become active, and the port checks then fail. With ``hresetn`` for
-       four or eight ``hclk`` cycles the write waits and the run passes. The assertion map_write_outside_swap did
-       not fire in the failing run.
+       write in the first cycle after it. The map write waits and lands in the page left inactive. Bench run
+       test=bus_reset_short: pulses of one, two and three ``hclk`` edges, each followed in the first cycle by a map
+       write and a SWAP write, and an IRQ_ENABLE write after one and two edges.
    * - S29
      - A core reset just after the bridge raises an access's acknowledge cleared the acknowledge and core_ready
        together, so the response was OKAY or ERROR by clock phase. In a simulation of the bridge alone, a one-cycle

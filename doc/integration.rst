@@ -703,7 +703,8 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r12, release 1.2 (runs/r12_release.rst). Case S28 is in the list of pending tests.
+These items stand after run r12, release 1.2 (runs/r12_release.rst). The RTL has changed since release 1.2, and the
+layout and sign-off of the current RTL are open.
 
 .. list-table::
    :header-rows: 1
@@ -716,11 +717,6 @@ These items stand after run r12, release 1.2 (runs/r12_release.rst). Case S28 is
      - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
        (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).
      - bench, test=workload
-   * - ``hresetn`` while a passed page waits
-     - a pulse of two ``hclk`` cycles lets the next map write through with OKAY and no wait state onto the page about
-       to become active, at queue depths 12, 25 and 32. Pulses of four and eight cycles pass. The case is a listed
-       miss (design review, case S28).
-     - R10 bench, test=bus_reset_pass
    * - hand-off views
      - release 1.2's views, written by ``make handoff`` from run r12's final databases and each read back
        (runs/r12/handoff_readback.txt)

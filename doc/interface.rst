@@ -143,7 +143,9 @@ counts from 0 to 7. Two consecutive frame-position-0 blocks that are not frame s
 
 In frame lock, a change of the OMF bit between two consecutive frame starts sets multiframe lock, with the
 multiframe position 0 after a change to 0 and 16 after a change to 1. The position then counts every frame. A frame
-start whose OMF disagrees with the count ends multiframe lock, and so does the end of frame lock. An instance is
+start whose OMF disagrees with the count ends multiframe lock, and its OMF is not compared with the next frame
+start's, so lock returns only at a change between two later frame starts. The end of frame lock also ends multiframe
+lock. An instance is
 locked while it holds both locks. The earliest lock therefore comes one overhead frame after the first frame start,
 about 105 us at the nominal rate.
 
@@ -239,7 +241,8 @@ reads in it, and in that round the lanes load the head registers of the slots th
 its last read round with the block of the following round. An instance that the active page does not read at all has
 all 20 heads loaded. The third rule gives every head that the active page reads the time to reload before the new
 page reads it. A round can announce only if it is 13 cycles long and every group that reads in it has already read a
-round of the active page, because a lane learns from that round which slots the page leaves unread. While no strobe
+whole round of the active page, because a lane learns from that round which slots the page leaves unread. A round
+that a strobe error cuts does not count. While no strobe
 has set the schedule's phase, a page that passes becomes active at once. A page that fails is refused. The running
 page stays, and PAGE_STATUS gives the reason.
 
@@ -576,8 +579,9 @@ and the interrupt level from the core domain again through its synchronizers.
 
 Each reset passes a two-flop synchronizer, so a domain leaves reset two cycles of its own clock after its reset pin
 rises. The AHB-Lite slave itself takes ``hresetn`` directly, because AHB-Lite releases it on an ``hclk`` edge, so a
-transfer in the first cycle after ``hresetn`` rises is served. No port accepts a transfer while the logic behind it is
-in reset.
+transfer in the first cycle after ``hresetn`` rises is served. The hclk half of the bridge enters reset with
+``hresetn`` and leaves it with the synchronizer, so a pulse of any width resets it whole. No port accepts a transfer
+while the logic behind it is in reset.
 
 The partitions register the synchronized resets once more, which gives these cycles at the top-level ports, counted
 in rising edges of ``clk`` after the edge of ``rst_n``:

@@ -481,10 +481,12 @@ reset. Each partition registers its resets once at the boundary, like every othe
 the partition from a local flop and the top's path to it is an ordinary register-to-register path. The clock of a domain must run while its reset is held. Reset forces the enable of every clock gate, so gated
 flops see their reset. In test mode each synchronizer passes its reset input through, so scan controls the resets.
 
-The AHB-Lite slave is the exception. The bus asserts ``hresetn`` at any time and releases it after a rising edge of
-``hclk``, and the slave takes the pin itself so that it can answer a transfer in the first cycle after the reset. The
-constraints therefore time ``hresetn`` as a bus input with the other AHB-Lite inputs, and the synchronizer of the
-``hclk`` domain serves the rest of that domain.
+The AHB-Lite slave is the exception. The bus asserts and releases ``hresetn`` after rising edges of ``hclk``, and the
+slave takes the pin itself so that it can answer a transfer in the first cycle after the reset. The constraints
+therefore time ``hresetn`` as a bus input with the other AHB-Lite inputs. The hclk half of the bridge also enters
+reset with the pin, and leaves it with the synchronizer two cycles after the pin, so even a pulse of one cycle resets
+it whole before the slave hands it a transfer. The rest of the ``hclk`` domain, the switch's map port included, takes
+the synchronized reset, and the bridge lets no map write through before that has ended.
 
 A reset of one domain during a swap must not let the other domain act on a stale half of the bridge. The core half
 owns an idle level, high only while it waits for a new request, and its synchronizer into ``hclk`` resets to busy.

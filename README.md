@@ -10,9 +10,11 @@ skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding
 
 Release 1.2 is commit 81da344. Its run, r12 (runs/r12_release.rst), is one `make signoff` from an empty build folder
 on that commit, followed by `make handoff`, and it gives SIGNOFF PASS at every level with every own check passing.
-The commit after it adds only run r12's record (runs/, this README and doc/integration.rst), none of which a build
-stage reads. The table gives the specification's targets against run r12; a row that names another run has not been
-measured again since.
+Since then commit 1bec528 has repaired three faults of the RTL, in the hclk half of the bridge after a short
+`hresetn` pulse, in the page announcement after a strobe error and in multiframe lock after a wrong OMF, and the
+documents have been corrected. The repaired RTL has not been laid out and signed off yet, so the table and the status
+below are of release 1.2. The table gives the specification's targets against run r12; a row that names another run
+has not been measured again since.
 
 | Target (specification) | Measured | Run | State |
 |---|---|---|---|
@@ -44,17 +46,27 @@ measured again since.
 
 ## Status
 
-Signed off. Run r12, one `make signoff SIGNOFF_FLAGS=--record THREADS=7` from an empty build folder on commit 81da344,
-gives SIGNOFF PASS at the lane (28 checks), the switch (28) and the top (29), in both modes, and every own check
-passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use, latency, the R4 run and scan
-shift at every level (runs/r12_release.rst). Its figures equal run r11's; `--record` left runs/signoff.csv as it was.
-`make handoff` built every view from run r12's final databases and read each back.
+Release 1.2 is signed off. Run r12, one `make signoff SIGNOFF_FLAGS=--record THREADS=7` from an empty build folder on
+commit 81da344, gives SIGNOFF PASS at the lane (28 checks), the switch (28) and the top (29), in both modes, and every
+own check passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use, latency, the R4 run
+and scan shift at every level (runs/r12_release.rst). Its figures equal run r11's; `--record` left runs/signoff.csv
+as it was. `make handoff` built every view from run r12's final databases and read each back.
+
+The RTL at this commit is not signed off. It carries the repairs of commit 1bec528, each with its own bench run that
+fails on the RTL of release 1.2 (tests/run_tests.sh r10):
+
+| Fault of release 1.2 | Bench run (tests/run_tests.sh r10) |
+|---|---|
+| An `hresetn` pulse of one or two `hclk` edges lost the next map write, and after one edge a core access hung the bus (design review, case S28) | test=bus_reset_short and test=bus_reset_pass, depths 12, 25 and 32 |
+| A strobe error that cut a read round while a passed page waited let the next read round announce the page, and the preloads met the reads | test=strobe_cut_swap, depths 12, 25 and 32 |
+| A single frame start with a wrong OMF gave multiframe lock at a wrong position | test=omf_error at depths 12, 25 and 32, and with +omf_relock (the relock at the next true boundary) at depth 25 |
 
 Open items:
 
+- Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder, with SIGNOFF PASS at every
+  level and every own check passing, and `make handoff`.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
-- The move rule's limit (S24) awaits the customer's agreement, and the hresetn pulse of two hclk cycles while a
-  passed page waits lets a map write through early (S28, a listed miss in tests/pending and signoff/pending).
+- The move rule's limit (S24) awaits the customer's agreement.
 
 Closed in run r12: one `make signoff` from an empty build folder at the release commit that gives SIGNOFF PASS at
 every level in a single run (run r11 needed a second sign-off run of the top after a stale pending row was removed).

@@ -61,12 +61,12 @@ set_input_delay {*}$outside -min 0 $core_inputs
 set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 
-# the first stage of each reset synchronizer samples its reset port
+# the first stage of the core reset synchronizer samples rst_n
 # asynchronously in every mode, so it has no hold check; its setup check at
-# the ports' delay stays as the bound. Through the test bypass the resets
-# drive the registers as clocked inputs and keep both checks
-set reset_first_stages [get_pins {u_core_reset_sync.stage1_reg/D u_host_reset_sync.stage1_reg/D}]
-set_false_path -hold -from [get_ports {rst_n hresetn}] -to $reset_first_stages
+# the port's delay stays as the bound. Through the test bypass rst_n drives
+# the registers as a clocked input and keeps both checks, and hresetn, a bus
+# input synchronous to hclk, keeps both everywhere
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_core_reset_sync.stage1_reg/D]
 
 # the clocks stay asynchronous in shift; the chains do not cross
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]

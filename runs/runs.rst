@@ -628,3 +628,23 @@ area including macros.
      - 0 at global route; 0 routing violations after 64 iterations and one retry
      - passed (sign-off)
      - not recorded
+   * - x8
+     - 1bec528
+     - switch
+     - trial of the repaired RTL: make signoff from an empty build folder; ECO stage clean in its third round; sign-off run by hand: SIGNOFF PASS (29 checks) (runs/x8_repaired_rtl.rst)
+     - +5.9 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - x8
+     - 1bec528
+     - lane
+     - trial of the repaired RTL: ECO stage, round 2 (not finished); round 1 read setup -12.9 ps and hold -4.0 ps (runs/x8_repaired_rtl.rst)
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not recorded

@@ -61,6 +61,10 @@ fails on the RTL of release 1.2 (tests/run_tests.sh r10):
 | A strobe error that cut a read round while a passed page waited let the next read round announce the page, and the preloads met the reads | test=strobe_cut_swap, depths 12, 25 and 32 |
 | A single frame start with a wrong OMF gave multiframe lock at a wrong position | test=omf_error at depths 12, 25 and 32, and with +omf_relock (the relock at the next true boundary) at depth 25 |
 
+Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL from an empty build folder, gives SIGNOFF PASS
+at the switch (29 checks: setup +5.9 ps, hold +3.3 ps at FF, mutants 76.7% over all modules and 70.0% in control).
+Its lane was still in the ECO stage and its top was not built when this README was written.
+
 Open items:
 
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder, with SIGNOFF PASS at every
@@ -160,6 +164,8 @@ beside run r11's partition sign-off runs and the top's build; a first attempt wa
 while run r11's partitions routed. The top's sign-off run with its mutants ended
 after 16.5 minutes. The lane's flow waited 10 minutes for a job slot in that run, and commit e3fd752 runs it as one
 recipe from the start.
+At commit c53bef1 a fresh clone with an empty HOME passed in 37 min 50 s (CI_JOBS=3, lowest priority) beside run
+x8's partition builds, and the top's mutant run took 22.7 minutes of it.
 
 ## Hand-off
 

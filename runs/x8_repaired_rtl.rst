@@ -41,17 +41,17 @@ SIGNOFF PASS, 29 checks (runs/x8/switch_signoff.txt, picture runs/x8/switch_fina
    * - drop
      - 0.442% VDD, 0.487% VSS
      - 0.323% VDD, 0.350% VSS
-   * - mutants
-     - 76.7% over all modules, 70.0% in control
+   * - mutants caught
+     - 27 of 30 and 18 of 20 in control; by the design's own bench alone 76.7% and 70.0%
      - 27 of 30 and 18 of 20
 
 The ECO stage ended clean in its third round, where its own extraction read setup +6.6 ps and hold +5.1 ps. The
 sign-off run reads hold +3.3 ps at FF, at ``u_crossbar.select_q[1][116]_reg/D``. Flat timing read hold inside a
 block 4 to 6 ps worse than the block alone in earlier runs, so this margin may not hold at the top.
 
-The mutants are drawn from the changed RTL. Survivors 18 and 22 sit on ``page_read_q`` in fom_switch_justify, where a
-round that reads sets the record. The sign-off bench (test=workload and test=deskew, and swap_skew) does not tell them
-apart. Survivors 92 and 95 are in the page check.
+The mutants are drawn from the changed RTL. By the design's own bench alone (test=workload and test=deskew, without
+swap_skew) survivors 18 and 22 sit on ``page_read_q`` in fom_switch_justify, where a round that reads sets the record,
+and survivors 92 and 95 in the page check. The control figure of 70.0% is at signoff's bar.
 
 Lane and top
 ------------

@@ -62,7 +62,7 @@ fails on the RTL of release 1.2 (tests/run_tests.sh r10):
 | A single frame start with a wrong OMF gave multiframe lock at a wrong position | test=omf_error at depths 12, 25 and 32, and with +omf_relock (the relock at the next true boundary) at depth 25 |
 
 Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL from an empty build folder, gives SIGNOFF PASS
-at the switch (29 checks: setup +5.9 ps, hold +3.3 ps at FF, mutants 76.7% over all modules and 70.0% in control).
+at the switch (29 checks: setup +5.9 ps, hold +3.3 ps at FF, 27 of 30 mutants caught and 18 of 20 in control).
 Its lane was still in the ECO stage and its top was not built when this README was written.
 
 Open items:

@@ -641,7 +641,7 @@ area including macros.
    * - x8
      - 1bec528
      - lane
-     - trial of the repaired RTL: ECO stage, round 2 (not finished); round 1 read setup -12.9 ps and hold -4.0 ps (runs/x8_repaired_rtl.rst)
+     - trial of the repaired RTL: ECO stage, not converging (round 3: setup -12.9 ps, hold -4.0 ps, 41 slew and capacitance pins on a scan-enable net) (runs/x8_repaired_rtl.rst)
      - not measured
      - not measured
      - not measured

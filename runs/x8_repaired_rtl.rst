@@ -56,9 +56,20 @@ and survivors 92 and 95 in the page check. The control figure of 70.0% is at sig
 Lane and top
 ------------
 
-The lane's ECO stage had left its round 1 with setup -12.9 ps, hold -4.0 ps, two slew pins and one clock leaf over
-55 ps, and was in its round 2 when this record was written. The lane's sign-off, the top and the own checks did
-not run.
+The lane's ECO stage does not converge. Each round mends electrical misses first and leaves timing repair to the
+next round, and in each round one scan-enable net was over its limit again:
+
+.. code-block:: text
+
+   eco round 1, extracted: 1 slew and capacitance pins, 2 clock leaves over 55.0 ps, setup -12.9 ps, hold -3.8 ps
+   eco round 2, extracted: 2 slew and capacitance pins, 1 clock leaves over 55.0 ps, setup -12.9 ps, hold -4.0 ps
+   eco round 3, extracted: 41 slew and capacitance pins, 1 clock leaves over 55.0 ps, setup -12.9 ps, hold -4.0 ps
+   eco: eco_split_3_17425 drives 32 loads of net net6227 from (96.10, 109.22) um
+
+Net net6227 carries the scan enable to 80 loads (SE pins of fom_lane_read's registers, among others) from
+``load_slew6232``, a BUFx24 that cannot be sized up, and the split of round 3 left 33 of its pins over their limit.
+One clock leaf stayed over 55 ps after round 1 had copied two clock buffers. Setup and hold did not move in three
+rounds. The lane's sign-off, the top and the own checks did not run.
 
 What was not checked
 --------------------

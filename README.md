@@ -63,7 +63,8 @@ fails on the RTL of release 1.2 (tests/run_tests.sh r10):
 
 Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL from an empty build folder, gives SIGNOFF PASS
 at the switch (29 checks: setup +5.9 ps, hold +3.3 ps at FF, 27 of 30 mutants caught and 18 of 20 in control).
-Its lane was still in the ECO stage and its top was not built when this README was written.
+Its lane's ECO stage did not converge in three rounds (setup -12.9 ps and hold -4.0 ps,
+its electrical pass splitting a scan-enable net round after round), and its top was not built.
 
 Open items:
 

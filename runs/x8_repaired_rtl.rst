@@ -69,7 +69,8 @@ next round, and in each round one scan-enable net was over its limit again:
 Net net6227 carries the scan enable to 80 loads (SE pins of fom_lane_read's registers, among others) from
 ``load_slew6232``, a BUFx24 that cannot be sized up, and the split of round 3 left 33 of its pins over their limit.
 One clock leaf stayed over 55 ps after round 1 had copied two clock buffers. Setup and hold did not move in three
-rounds. The lane's sign-off, the top and the own checks did not run.
+rounds. The lane's sign-off, the top and the own checks did not run. Its placement picture is runs/x8/lane_place.png,
+and its misses stand in signoff/pending as lane:slack and lane:electrical.
 
 What was not checked
 --------------------

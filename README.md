@@ -69,7 +69,8 @@ its electrical pass splitting a scan-enable net round after round), and its top 
 Open items:
 
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder, with SIGNOFF PASS at every
-  level and every own check passing, and `make handoff`. In run x8 the lane's ECO stage does not converge on it.
+  level and every own check passing, and `make handoff`. In run x8 the lane's ECO stage does not converge on it
+  (signoff/pending, lane:slack and lane:electrical).
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.
 

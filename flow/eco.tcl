@@ -3,8 +3,9 @@ source $::env(FLOW_DIR)/load.tcl
 # the routed database repaired on its own extracted wires in rounds: slew and
 # capacitance, setup, then hold at both corners, each round on the extraction
 # of the last round's routes, until a round's extraction shows no miss or the
-# fourth round has run. A round that splits nets or clock leaves leaves the
-# timing to the next, and run r7's lane needed three rounds of timing repair. Each step runs in an OpenROAD session of its own
+# fourth round has run. Each round repairs the timing before it splits nets
+# or clock leaves, and run r7's lane needed three rounds of timing repair.
+# Each step runs in an OpenROAD session of its own
 # (eco_repair.tcl, eco_route.tcl): extraction rewrites every wire in memory
 # and drops the router's patches, after which the detailed router saw a
 # million violations, and a detailed route that stopped on DRT-1231 and was

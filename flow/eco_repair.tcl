@@ -210,69 +210,84 @@ proc size_up_drivers {report} {
   return $unsized
 }
 
-# the load pins over their limit on a net whose driver is held or already at
-# its largest size get a buffer of their own, placed where they are, so that
-# its net stays short (run r6: the lane's scan-enable pins of the clock gates
-# of g_instance[0].g_bank[2], 0.325 ns, and ten loads of the switch's net of
-# place2873, 0.324 ns, on a BUFx24). The buffer that repair_design placed 50
-# um from its loads in run r6 is the case that this placement avoids
+# a net with load pins over their limit whose driver is held or already at
+# its largest size has all its loads split among buffers of its own, each
+# placed at the centre of its group, so that its nets stay short and the
+# driver keeps only the buffers' inputs. Run r6's lane (the scan-enable pins
+# of the clock gates of g_instance[0].g_bank[2], 0.325 ns) and switch (ten
+# loads of the net of place2873, 0.324 ns, on a BUFx24) had such nets, and
+# the buffer that repair_design placed 50 um from its loads in run r6 is the
+# case that this placement avoids.
 #
-# Loads are grouped by net and by a square of split_square um in which they
-# stand, and each group gets a buffer of its own: run r9's lane put one
-# buffer at the centre of 14 scan-enable pins of clock gates in two banks 40
-# um apart, whose wires then read 0.596 ns at FF. Clock pins are left to the
-# clock leaf split: a data buffer on a clock net skews the registers behind
-# it (run r9's lane, round 3, on a leaf driver's input net)
-set split_square 20.0
+# The groups halve the loads across their longer side until each holds at
+# most split_loads loads within split_span um: run r9's lane put one buffer
+# at the centre of 14 scan-enable pins in two banks 40 um apart, whose wires
+# then read 0.596 ns at FF. Every load of the net is split, not only those
+# over the limit: run x8's lane gave a single far scan-enable pin of net6227
+# (80 loads of 1.0 to 1.4 fF on a BUFx24) a buffer of its own at that pin,
+# whose input then read 486.7 ps at SS, since the net kept its 100 fF of
+# pins; three rounds so left 33 of its pins over the limit. Clock pins are
+# left to the clock leaf split: a data buffer on a clock net skews the
+# registers behind it (run r9's lane, round 3, on a leaf driver's input net)
+set split_loads 16
+set split_span 20.0
+proc load_groups {loads} {
+  global split_loads split_span
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] < 2 || ([llength $loads] <= $split_loads && max($width, $height) <= $split_span)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]]
+}
 proc split_loads {pins} {
-  global round primary_tag split_square
+  global round primary_tag
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set by_net [dict create]
+  set nets [dict create]
   foreach name $pins {
-    set load [sta::sta_to_db_pin [get_pins $name]]
-    set net [$load getNet]
-    if {[$net getSigType] eq "CLOCK"} {
-      puts "eco: $name on clock net [$net getName] is left to the clock leaf split"
+    set net [get_nets -of_objects [get_pins $name]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      puts "eco: $name on clock net [get_full_name $net] is left to the clock leaf split"
       continue
     }
-    set box [[$load getInst] getBBox]
-    set column [expr {int(floor(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $split_square))}]
-    set row [expr {int(floor(([$box yMin] + [$box yMax]) / 2.0 / $dbu / $split_square))}]
-    dict lappend by_net [list [get_full_name [get_nets -of_objects [get_pins $name]]] $column $row] $name
+    dict set nets [get_full_name $net] $net
   }
   set buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_$primary_tag] 0]
   set count 0
-  dict for {group loads} $by_net {
-    set net [lindex $group 0]
-    set x 0
-    set y 0
-    foreach name $loads {
-      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
-      set box [$inst getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+  dict for {net_name net} $nets {
+    set loads {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend loads [list $pin [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     }
-    set x [expr {$x / [llength $loads]}]
-    set y [expr {$y / [llength $loads]}]
-    set name eco_split_${round}_$count
-    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $loads] -buffer_name $name -net_name ${name}_net
-    # the new cell is the driver of the loads' net (insert_buffer may add a
-    # number to the name given)
-    set cell NULL
-    foreach other [[[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] getITerms] {
-      if {[$other isOutputSignal]} {
-        set cell [$other getInst]
+    set groups [load_groups $loads]
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+      set name eco_split_${round}_$count
+      set group_pins [lmap load $group {lindex $load 0}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $group_pins -buffer_name $name -net_name ${name}_net
+      # the new cell is the driver of the loads' net (insert_buffer may add a
+      # number to the name given)
+      set cell NULL
+      foreach other [[[sta::sta_to_db_pin [lindex $group_pins 0]] getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set cell [$other getInst]
+        }
       }
+      if {$cell eq "NULL" || ![string match "${name}*" [$cell getName]]} {
+        error "eco round $round: insert_buffer left no buffer $name ahead of the loads of net $net_name"
+      }
+      $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $cell setPlacementStatus PLACED
+      incr count
     }
-    if {$cell eq "NULL" || ![string match "${name}*" [$cell getName]]} {
-      error "eco round $round: insert_buffer left no buffer $name ahead of the loads of net $net"
-    }
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    puts "eco: [$cell getName] drives [llength $loads] loads of net $net from\
-      ([format %.2f [expr {$x / double($dbu)}]], [format %.2f [expr {$y / double($dbu)}]]) um"
-    incr count
+    puts "eco: net $net_name split among [llength $groups] buffers for its [llength $loads] loads, at most\
+      [tcl::mathfunc::max {*}[lmap group $groups {llength $group}]] each"
   }
   return $count
 }
@@ -464,6 +479,7 @@ set nets_before [net_pins]
 # switch's nets in run r5, whose reroute detoured some of them and took
 # setup to -125.5 ps
 global_route -start_incremental
+set unsized {}
 if {$electrical} {
   set unsized [size_up_drivers $reports/eco_electrical_$round.rpt]
 
@@ -472,31 +488,12 @@ if {$electrical} {
   # extraction serves them again
   estimate_parasitics -placement
   read_spef $build/9_eco.spef
-
-  # a split net's extraction would name pins that the net no longer has: a
-  # round that splits repairs no timing, and the next round does, on the
-  # extraction of the new routes
-  set split 0
-  if {[llength $unsized]} {
-    set split [split_loads $unsized]
-  }
-  if {$split} {
-    puts "eco round $round: $split nets split, timing repair left to the next round"
-    set setup 1e9
-    set hold 1e9
-  }
 }
 
-# clock leaves are split in the first round only, so that the later rounds
-# repair the timing that the new leaves give
-if {[llength $clock_leaves] && $round == 1} {
-  set copies [split_clock_leaves $clock_leaves]
-  if {$copies} {
-    puts "eco round $round: $copies clock buffer copies, timing repair left to the next round"
-    set setup 1e9
-    set hold 1e9
-  }
-}
+# timing is repaired ahead of the splits below, on the extraction, since a
+# split net's extraction would name pins that the net no longer has. Run
+# x8's lane split a net in each round and left its timing to the next, so
+# that setup stayed at -12.9 ps and hold at -4.0 ps through three rounds
 if {$setup < 5} {
   repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_buffering -skip_gate_cloning
 }
@@ -563,6 +560,18 @@ if {$hold < 5} {
       break
     }
   }
+}
+
+# the splits, on the timing repaired above; the next round's extraction
+# reads the new nets. Clock leaves are split in the first round only, so
+# that the later rounds repair the timing that the new leaves give
+if {[llength $unsized]} {
+  set split [split_loads $unsized]
+  puts "eco round $round: $split load buffers"
+}
+if {[llength $clock_leaves] && $round == 1} {
+  set copies [split_clock_leaves $clock_leaves]
+  puts "eco round $round: $copies clock buffer copies"
 }
 
 # new and resized cells take their places beside the others, which stay

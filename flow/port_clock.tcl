@@ -6,7 +6,9 @@
 set block [ord::get_db_block]
 set port_leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$primary_tag]
 set port_delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$primary_tag]
+set port_relay_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_$primary_tag]
 set port_clock_tolerance 6.0
+set port_clock_reach 50.0
 set port_clock_count 0
 
 # midway arrival of a rising clock at a pin at the slow corner, in ps
@@ -132,7 +134,35 @@ if {[dict size $port_registers]} {
         break
       }
     }
-    set buffer [port_buffer $port_leaf_master $source [lmap item $group {lindex $item 0}] $place]
+    # a group farther than port_clock_reach um from that place gets its
+    # buffer at its centre, fed by a relay at the place: in run x8 the lane's
+    # rd_block[149] and [154] registers stood 86 um from the buffer beside
+    # which their port buffer was placed, and their routed leaf read 39 fF
+    # and 215 ps of slew at SS. The switch's read-bus groups stand up to
+    # 37 um from theirs and met the clock slew limit in that run
+    set iterms [lmap item $group {lindex $item 0}]
+    set far 0
+    if {[llength $place]} {
+      set x 0
+      set y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] inst_x inst_y
+        incr x $inst_x
+        incr y $inst_y
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set reach [expr {(abs($x / [llength $iterms] - [lindex $place 0]) + abs($y / [llength $iterms] - [lindex $place 1]))
+        / double($dbu)}]
+      set far [expr {$reach > $port_clock_reach}]
+    }
+    if {$far} {
+      set buffer [port_buffer $port_leaf_master $source $iterms]
+      set relay [port_buffer $port_relay_master $source [list [$buffer findITerm A]] $place]
+      puts "port clocks: [$buffer getName] at its [llength $iterms] registers, [format %.1f $reach] um from\
+        [$relay getName], which relays it"
+    } else {
+      set buffer [port_buffer $port_leaf_master $source $iterms $place]
+    }
     lappend moved [[[$buffer findITerm Y] getNet] getName]
   }
   estimate_parasitics -placement

@@ -396,7 +396,10 @@ groups that then come early are delayed. In run r4 the lane's port registers cam
 at the tree stage and its hold passed at every corner. In the switch the read-bus registers of the crossbar found no
 net early enough and stayed 50.7 ps late, because their buffers, placed at the registers, stretched the higher net
 that fed them. A buffer fed from above its leaf's own net therefore stands beside the buffer below it, where that
-net already reaches (-9.0 to +26.4 ps at the tree stage on run r4's placement). Tree leaves hold at most 12
+net already reaches (-9.0 to +26.4 ps at the tree stage on run r4's placement). A group that lies more than 50 um
+from that buffer takes its own buffer at its centre, fed by a BUFx16f relay beside the buffer below: in run x8 two of
+the lane's read-bus registers stood 86 um from it, and their leaf read 215 ps of clock slew at SS on the routed
+extraction. The switch's groups lie at most 37 um from theirs. Tree leaves hold at most 12
 registers within 30 um. The lane's head registers behind their clock gates lie far apart, and their leaves still
 see up to 75 ps of clock slew at TT (run r4b). Smaller leaves did not help, because the builder does not hold the
 diameter below a clock gate (8 within 20 um gave 102.9 ps in run r5). In run r7 the last 74.1 ps sat on one leaf of

@@ -3,6 +3,10 @@ SHELL := bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+# the top builds alone once the partitions are built, beside their sign-off
+# runs, so it may take more threads; a run repeats exactly only at the same
+# counts of both
+TOP_THREADS ?= $(THREADS)
 BUILD ?= build
 FLOW_DIR := flow
 OPENROAD ?= openroad
@@ -97,7 +101,8 @@ $(BUILD)/$(1)/$(output_$(2)): $(BUILD)/$(1)/$(2).key $(if $(previous_$(2)),$(BUI
 $(1)-$(2): $(BUILD)/$(1)/$(output_$(2))
 endef
 
-stage_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) PYTHON=$(PYTHON)
+stage_env = FLOW_DIR=$(FLOW_DIR) LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(if $(filter top,$(1)),$(TOP_THREADS),$(THREADS)) \
+  PYTHON=$(PYTHON)
 stage_script_floorplan := floorplan.tcl
 stage_script_pdn := pdn.tcl
 stage_script_gplace := global_place.tcl
@@ -267,7 +272,7 @@ signoff_step = echo "signoff step $(1)"; mkdir -p $(signoff_logs); \
   test $$status = pass
 
 # the two partitions build side by side (two runs of THREADS each), then the
-# top beside their sign-off runs (SIGNOFF_JOBS cores each)
+# top (TOP_THREADS) beside their sign-off runs (SIGNOFF_JOBS cores each)
 signoff-build-partitions:
 	@$(call signoff_step,build-partitions,.,$(MAKE) --no-print-directory -k -j2 lane-final switch-final lane-abstract switch-abstract)
 

@@ -648,3 +648,23 @@ area including macros.
      - not measured
      - not run
      - not recorded
+   * - x9
+     - 251a62c
+     - lane
+     - trial of the repaired RTL with the port clock relay and the ECO's whole-net split: make signoff from an empty build folder, stopped after the partitions' sign-off; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/x9_repaired_layout.rst)
+     - +14.0 (sign-off)
+     - 0
+     - +4.0 at FF (sign-off)
+     - 0 at global route; 0 routing violations
+     - passed (sign-off)
+     - not recorded
+   * - x9
+     - 251a62c
+     - switch
+     - as run x8 up to global route, byte for byte; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/x9_repaired_layout.rst)
+     - +5.9 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded

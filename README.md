@@ -61,16 +61,22 @@ fails on the RTL of release 1.2 (tests/run_tests.sh r10):
 | A strobe error that cut a read round while a passed page waited let the next read round announce the page, and the preloads met the reads | test=strobe_cut_swap, depths 12, 25 and 32 |
 | A single frame start with a wrong OMF gave multiframe lock at a wrong position | test=omf_error at depths 12, 25 and 32, and with +omf_relock (the relock at the next true boundary) at depth 25 |
 
-Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL from an empty build folder, gives SIGNOFF PASS
-at the switch (29 checks: setup +5.9 ps, hold +3.3 ps at FF, 27 of 30 mutants caught and 18 of 20 in control).
-Its lane's ECO stage did not converge in three rounds (setup -12.9 ps and hold -4.0 ps,
-its electrical pass splitting a scan-enable net round after round), and its top was not built.
+Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL, gave SIGNOFF PASS at the switch, but its
+lane's ECO stage did not converge: a port clock group on an 86 um leaf, and a scan-enable net whose far pin got a
+buffer of its own at that pin in each round while timing repair waited for the next round. Commit 251a62c mends both
+in the flow: a port clock group far from its buffer gets a relay, and the ECO stage splits all loads of such a net
+and repairs timing in every round. Run x9 (runs/x9_repaired_layout.rst), from an empty build folder on that commit,
+gives SIGNOFF PASS at the lane (28 checks: setup +14.0 ps, hold +4.0 ps at FF, clock slew 50.4 ps) and at the switch
+(28 checks, its figures equal to run x8's: setup +5.9 ps, hold +3.3 ps at FF), and both meet their targets. Its top
+had not finished building when the run was stopped, so run x9 is a trial.
 
 Open items:
 
-- Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder, with SIGNOFF PASS at every
-  level and every own check passing, and `make handoff`. In run x8 the lane's ECO stage does not converge on it
-  (signoff/pending, lane:slack and lane:electrical).
+- Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
+  SIGNOFF PASS at every level and every own check passing, and `make handoff`. In run x9 the partitions took 3 h 29
+  min at seven threads, so the release run gives the top more threads (`TOP_THREADS=14`). The top on the repaired
+  RTL, flat timing and the top's scan shift have not run to their end.
+- The switch's hold at FF is +3.3 ps alone; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.
 

@@ -115,11 +115,12 @@ The top
 
 The top, restarted at 04:50 at 14 threads on the partitions' final views, ended its clock tree stage at 05:53 with
 setup +13.9 ps and hold +4.6 ps at SS and +5.2 ps at FF on placement estimates (17,515 cells, SLVT 27.9%,
-utilization 65.0%). Its global route was running when the run was stopped.
+utilization 65.0%). Its global route ended at 06:22 with no overflow, setup +62.6 ps at SS and hold +5.1 ps at SS and
++5.2 ps at FF (17,730 cells); its detailed route was running when the run was stopped.
 
 What was not checked
 --------------------
 
-The top on the repaired RTL past its clock tree stage, flat timing, the sensor's drop
+The top on the repaired RTL past its global route, flat timing, the sensor's drop
 and routing, channel use, the top's scan shift, the hand-off views, and one ``make signoff`` that runs from an empty
 build folder to its end.

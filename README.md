@@ -68,7 +68,8 @@ in the flow: a port clock group far from its buffer gets a relay, and the ECO st
 and repairs timing in every round. Run x9 (runs/x9_repaired_layout.rst), from an empty build folder on that commit,
 gives SIGNOFF PASS at the lane (28 checks: setup +14.0 ps, hold +4.0 ps at FF, clock slew 50.4 ps) and at the switch
 (28 checks, its figures equal to run x8's: setup +5.9 ps, hold +3.3 ps at FF), and both meet their targets. Its top
-had not finished building when the run was stopped, so run x9 is a trial.
+reached global route with no overflow (setup +62.6 ps, hold +5.1 ps, on global-route estimates) and was still
+building when the run was stopped, so run x9 is a trial.
 
 Open items:
 

@@ -668,3 +668,13 @@ area including macros.
      - 0 routing violations (sign-off)
      - passed (sign-off)
      - not recorded
+   * - x9
+     - 5d276d9
+     - top
+     - trial: make top-final at 14 threads on run x9's partitions, stopped in detailed route (runs/x9_repaired_layout.rst)
+     - +62.6 (global route)
+     - 0
+     - +5.1 (global route)
+     - 0 at global route
+     - not run
+     - not recorded

@@ -810,6 +810,11 @@ BUFx12f (24 ps into a stage's 15 fF at SS, a BUFx6f 28 ps), and lane 2's registe
 which its outputs can spare (295 ps of setup slack at SS in run r4). On run r4's views the top's global route then
 met setup by 18.3 ps at SS (run x3).
 
+The shim and framer repeaters are held from placement to the routed database, since repair_timing judges them by a
+straight wire from the port to the pin and would remove them. A held cell takes no buffer ahead of it, so the global
+route stage releases them for each repair_design, which removes no buffer: in run r13 the router left one net
+between two of them, 74 um apart, with 82 fF and 829 ps of slew at SS, and repair_design stopped on it (RSZ-3006).
+
 That was not enough in flat timing. In run r9, 39 of lane 2's 268 shim inputs missed setup at SS, by up to 39.3 ps,
 where the top's own timing on the views gave +12.9 ps. Two causes were read from the paths and the routed top:
 

@@ -56,6 +56,31 @@ report_stage groute_initial
 # framer and shim nets run through held repeaters, and at 30% the resizer
 # tried to buffer ahead of one and stopped (RSZ-3006, run r9)
 set groute_slew_margin [expr {$::env(LEVEL) eq "top" ? 20 : 30}]
+
+# cells held from placement on (the top's planned repeaters, which
+# repair_timing would remove) take no buffer ahead of them, and where the
+# router detours a net between two of them repair_design stops on RSZ-3006:
+# in run r13 the net from shim_repeater7592 to shim_repeater7593, 74 um
+# apart, came out of the congestion iterations with 82 fF, 277 ps of wire
+# delay and 829 ps of slew at SS. repair_design removes no buffer, so the
+# held cells are released for it, which lets it buffer such a net, and held
+# again after it; repair_timing still finds them held
+proc repair_design_held {args} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held [$inst getName]
+    }
+  }
+  repair_design {*}$args
+  set block [ord::get_db_block]
+  foreach name $held {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  puts "groute: [llength $held] held cells released for repair_design"
+}
+
 proc repair_routed_design {stage} {
   global groute_slew_margin
   global reports
@@ -66,7 +91,7 @@ proc repair_routed_design {stage} {
     if {!$misses && $round > 1} {
       break
     }
-    repair_design -slew_margin $groute_slew_margin -cap_margin 10
+    repair_design_held -slew_margin $groute_slew_margin -cap_margin 10
     global_route -start_incremental
     join_fences
     detailed_placement

@@ -678,3 +678,43 @@ area including macros.
      - 0 at global route
      - not run
      - not recorded
+   * - r13
+     - 2aa8b93
+     - lane
+     - release run of the repaired RTL: make signoff from an empty build folder at seven threads (runs/r13_release.rst); detailed placement mirrored cells unlike run x9; ECO stage clean in its fourth round; SIGNOFF PASS (28 checks)
+     - +15.4 (sign-off)
+     - 0
+     - +5.5 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - r13
+     - 2aa8b93
+     - switch
+     - as run x9, byte for byte up to detailed route; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/r13_release.rst)
+     - +5.9 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - r13
+     - 2aa8b93
+     - top
+     - global route at 14 threads: 0 overflow after 41 congestion iterations, then repair_design stopped on RSZ-3006 at a held shim repeater (runs/r13_release.rst)
+     - -170.6 (global route, before repair)
+     - -248.8
+     - -6.9 (global route, before repair)
+     - 0 at global route
+     - not run
+     - not recorded
+   * - x10
+     - 2785448
+     - top
+     - trial: the global route stage alone at 14 threads on run r13's tree database, with the held repeaters released for repair_design; 170 buffers in 95 nets, then no slew miss (runs/r13_release.rst)
+     - +28.0 (global route)
+     - 0
+     - +5.0 (global route)
+     - 0 at global route
+     - not run
+     - not recorded

@@ -11,6 +11,9 @@ from pathlib import Path
 
 LEVELS = ["lane", "switch", "top"]
 SUMMARY_LINE = re.compile(r"^\S+ (pass|FAIL): .*$")
+# an absolute path names a folder of the machine that ran the step: only the
+# file's name is kept
+ABSOLUTE_PATH = re.compile(r"(?<![\w.~-])/(?:[\w.+-]+/)+([\w.+-]+)")
 
 
 class CollectError(Exception):
@@ -107,6 +110,7 @@ def main():
         for picture, name in pictures:
             shutil.copyfile(picture, scratch / name)
         for name, body in texts.items():
+            body = [ABSOLUTE_PATH.sub(r"\1", line) for line in body]
             (scratch / name).write_text("\n".join([header] + body) + "\n")
         scratch.rename(target)
     except BaseException:

@@ -71,12 +71,26 @@ gives SIGNOFF PASS at the lane (28 checks: setup +14.0 ps, hold +4.0 ps at FF, c
 reached global route with no overflow (setup +62.6 ps, hold +5.1 ps, on global-route estimates) and was still
 building when the run was stopped, so run x9 is a trial.
 
+Run r13 (runs/r13_release.rst), the release run of the repaired RTL, is `make signoff` from an empty build folder on
+commit 2aa8b93. Its lane (28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures)
+give SIGNOFF PASS, and latency, R4, the partitions' targets and scan shift pass. Its lane's detailed placement
+mirrored cells unlike run x9's on the same database, so its lane and top differ from run x9's. The top's global route
+stage then stopped: the router detoured a net between two of the top's held shim repeaters, 74 um apart, to 829 ps of
+slew, and repair_design cannot buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held repeaters for
+each repair_design of that stage; on run r13's tree database (run x10) the stage then passed with setup +28.0 ps and
+hold +5.0 ps. Run r14, `make signoff` from an empty build folder on commit 2785448, is the release run now building.
+
 Open items:
 
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
-  SIGNOFF PASS at every level and every own check passing, and `make handoff`. In run x9 the partitions took 3 h 29
-  min at seven threads, so the release run gives the top more threads (`TOP_THREADS=14`). The top on the repaired
-  RTL, flat timing and the top's scan shift have not run to their end.
+  SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r14, started on commit 2785448).
+  The partitions take about 3 h 30 min at seven threads, and the top, at 14 threads, has not yet run past global
+  route on the repaired RTL; flat timing and the top's scan shift have not run on it.
+- The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
+  stage 74 um long runs through buffers 430 um apart by Manhattan distance. How the detailed route, the ECO stage and
+  flat timing treat such a detour has not been seen.
+- The detailed placement's mirroring did not repeat on the same database (run r13's lane against run x9's), so a
+  run from an empty build folder can differ from an earlier one at the same commit and thread count.
 - The switch's hold at FF is +3.3 ps alone; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.

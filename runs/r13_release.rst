@@ -122,7 +122,12 @@ ps at global route; how the detailed route and the ECO stage treat such a detour
 route; its detailed route was not run.
 
 Run r14, ``make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14`` from an empty build folder on commit
-2785448, started at 13:29 as the next release run.
+2785448, started at 13:29 as the next release run. Its partitions' databases equal run r13's byte for byte through
+global route (the stage released 0 held cells at each), where the session's runs stopped. Its build folder lies
+outside the checkout, and a later make in it goes on from its last finished stage.
+
+Run x9's lane and run r13's parted at the detailed placement of the same database, and run r14 repeats run r13's
+there. What made run x9's differ was not found.
 
 Pictures
 --------

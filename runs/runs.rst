@@ -718,3 +718,23 @@ area including macros.
      - 0 at global route
      - not run
      - not recorded
+   * - r14
+     - 2785448
+     - lane
+     - next release run: make signoff from an empty build folder at seven threads; its databases equal run r13's byte for byte through global route, where the session's runs stopped (runs/r13_release.rst)
+     - +3.3 (global route)
+     - 0
+     - +18.2 (global route; -5.7 at FF)
+     - 0 at global route
+     - not run
+     - not recorded
+   * - r14
+     - 2785448
+     - switch
+     - next release run, as the lane: equal to run r13 through global route, where the session's runs stopped (runs/r13_release.rst)
+     - -3.2 (global route)
+     - -3.2
+     - +13.6 (global route; -1.7 at FF)
+     - 0 at global route
+     - not run
+     - not recorded

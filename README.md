@@ -78,7 +78,9 @@ mirrored cells unlike run x9's on the same database, so its lane and top differ 
 stage then stopped: the router detoured a net between two of the top's held shim repeaters, 74 um apart, to 829 ps of
 slew, and repair_design cannot buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held repeaters for
 each repair_design of that stage; on run r13's tree database (run x10) the stage then passed with setup +28.0 ps and
-hold +5.0 ps. Run r14, `make signoff` from an empty build folder on commit 2785448, is the release run now building.
+hold +5.0 ps. Run r14, `make signoff` from an empty build folder on commit 2785448, is the next release run. Its
+partitions' databases equal run r13's byte for byte through global route, where its first session's runs stopped;
+it goes on from there in the same build folder, since no stage input has changed after that commit.
 
 Open items:
 
@@ -89,8 +91,9 @@ Open items:
 - The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
   stage 74 um long runs through buffers 430 um apart by Manhattan distance. How the detailed route, the ECO stage and
   flat timing treat such a detour has not been seen.
-- The detailed placement's mirroring did not repeat on the same database (run r13's lane against run x9's), so a
-  run from an empty build folder can differ from an earlier one at the same commit and thread count.
+- Run x9's lane and run r13's parted at the detailed placement of the same database, which mirrored cells
+  differently; run r14 repeats run r13's lane byte for byte through its clock tree stage. What made run x9's differ
+  was not found, so a run from an empty build folder may differ from an earlier one at the same thread count.
 - The switch's hold at FF is +3.3 ps alone; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.

@@ -84,6 +84,9 @@ it goes on from there in the same build folder, since no stage input has changed
 
 Open items:
 
+- The top's miss in run r13 stands in signoff/pending as top:slack (global route setup -170.6 ps at SS, the stage
+  stopped on RSZ-3006); the row leaves once a sign-off run of the top measures it, since a row under which nothing
+  fails stops that run.
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
   SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r14, started on commit 2785448).
   The partitions take about 3 h 30 min at seven threads, and the top, at 14 threads, has not yet run past global

@@ -9,7 +9,7 @@ on ``hclk``. Its ports and registers are specified in the Interface document and
 Figures below name the run that produced them. Many come from run r7, which rebuilt every level from synthesis in an
 empty build folder and in which only the switch signs off (see the README and the run records). Run r9, in which
 every level passes sign-off, gives the read-back, the worst slacks and the open items; it was not one clean build
-(runs/r9_closure.rst). Figures that neither measured stay those of run r3, the first run that took every level to a
+(run r9's record). Figures that neither measured stay those of run r3, the first run that took every level to a
 routed, filled database and a GDS.
 
 Hand-off views
@@ -605,7 +605,7 @@ the shift select of every scan flop and the test enable of every clock gate. No 
 Chain K runs from ``scan_in[K]`` to ``scan_out[K]``. The longest chain, 20, takes 2,206 shift cycles (22 us at
 10 ns). The own scan shift simulation passed through every chain of sign-off's netlists in run r11, with 5,632 bits
 checked at the top through the partitions' netlists and 1,024 bits on each partition's own netlist. It simulates the
-kit's models with 10 ps from clock to output at each register and no other delay (runs/r11_release.rst).
+kit's models with 10 ps from clock to output at each register and no other delay (run r11's record).
 
 Sensor
 ------
@@ -703,7 +703,7 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r12, release 1.2 (runs/r12_release.rst). The RTL has changed since release 1.2, and the
+These items stand after run r12, release 1.2 (run r12's record). The RTL has changed since release 1.2, and the
 layout and sign-off of the current RTL are open.
 
 .. list-table::
@@ -736,11 +736,11 @@ Run r9 closed slew at FF at both partitions (lane 0.3035 ns, switch 0.317 ns at 
 shapes outside the pins' windows on the final top).
 
 Run r12 is one ``make signoff`` from an empty build folder on commit 81da344 (release 1.2). Every level ends SIGNOFF
-PASS and every own check passes in that one run, with the figures of run r11 (runs/r12_release.rst).
+PASS and every own check passes in that one run, with the figures of run r11 (run r12's record).
 
 Run r11 is one ``make signoff`` from an empty build folder, with the top's sign-off made again after a stale pending
 row was removed. It closed flat timing at SS (setup +6.8 ps, hold +6.6 ps), the top's hold (+5.1 ps at SS, +5.7 ps
-at FF) and the top's scan flush (runs/r11_release.rst). In its flat timing lane 2's registers sit +95.8 ps after the
+at FF) and the top's scan flush (run r11's record). In its flat timing lane 2's registers sit +95.8 ps after the
 top's registers' mean at SS and +94.4 ps at FF, and lanes 0, 1 and 3 and the switch -21.3 to +1.5 ps at SS.
 
 Run r10 is one ``make signoff`` from an empty build folder. It closed run r9's flat setup miss at lane 2's shim

@@ -4,7 +4,7 @@ Run r10: release 1.0
 Run r10 is one ``make signoff SIGNOFF_FLAGS=--record THREADS=7`` from an empty build folder, followed by ``make
 handoff``. It started at 08:42 on commit 0a1fe8a. At 10:12, while the two partitions' ECO stages ran, the checkout
 moved to commit 078314a and then to c604bc4, the same tree with an experiment renamed in doc/plan.rst, so that the top
-would be built with lane 2 aligned 80 ps after the top's registers (runs/x4_x5_lane2_shim.rst). The two commits change
+would be built with lane 2 aligned 80 ps after the top's registers (the record of runs x4 and x5). The two commits change
 flow/top/settings.tcl and doc/plan.rst only. Each step of ``make signoff`` is a make of its own that hashes its
 stages' inputs when it starts; the partitions' inputs are the same bytes at 0a1fe8a and c604bc4, and the top's stages
 all started after the move, so every stage of run r10 ran once, on the inputs of commit c604bc4. Release 1.0 is commit
@@ -80,12 +80,12 @@ Lane 2's shim inputs in flat timing (class closed)
 
 Before (run r9): setup -39.3 ps at SS at ``shim4_block[32]``, and 39 of lane 2's 268 shim inputs below 0.
 
-Cause (runs x4 and x5, runs/x4_x5_lane2_shim.rst): C_S cannot carry lane 2's bundle on M4 and M6, so its stages run
+Cause (runs x4 and x5): C_S cannot carry lane 2's bundle on M4 and M6, so its stages run
 partly on M2 and M3 and reach the lane's pins with up to 112.8 ps of slew; the lane's view leaves out the port
 buffer's slower delay under that slew and the variation on the top's share of the tree, about 50 ps together.
 
 Fix (commit c604bc4): lane 2's registers are aligned 80 ps after the top's, from the 224.3 ps that its outputs had to
-spare at SS (doc/plan.rst, Budgets).
+spare at SS (design plan, Budgets).
 
 After (run r10, runs/r10/flat_timing.txt): lane 2's worst shim input meets setup by +8.2 ps at SS
 (``u_lane2/g_instance[1].u_lock.input_block[4]_reg``). Run x6, the same top on run r9's partitions, gave +10.9 ps.

@@ -10,7 +10,7 @@ doc/integration.rst, none of which a build stage reads.
 Every step of ``make signoff`` passes: the signoff command gives SIGNOFF PASS at the lane (28 checks), the switch (28)
 and the top (29), and every own check passes. This is the one run from an empty build folder that the closure asked
 for; run r11 on commit 03512d6 needed a second sign-off run of the top after a stale pending row was removed
-(runs/r11_release.rst).
+(run r11's record).
 
 Summary of ``make signoff`` (runs/r12/summary.txt, one line a step; runs/r12/*_signoff.txt has each level's checks):
 

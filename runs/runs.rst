@@ -501,7 +501,7 @@ area including macros.
    * - x4
      - 0a1fe8a
      - top
-     - first part of the global route stage on run r9's tree database, with M2 in C_S and C_H and M3 in V1 and V2 cut to 15% (runs/x4_x5_lane2_shim.rst); stopped with overflow (GRT-0116)
+     - first part of the global route stage on run r9's tree database, with M2 in C_S and C_H and M3 in V1 and V2 cut to 15% (the record of runs x4 and x5); stopped with overflow (GRT-0116)
      - not reached
      - not reached
      - not reached
@@ -511,7 +511,7 @@ area including macros.
    * - x5
      - 0a1fe8a
      - flat
-     - flat timing of run r9 with lane 2's clock alignment buffer 40 and 60 ps slower at SS, 27 and 40 ps at FF (runs/x4_x5_lane2_shim.rst)
+     - flat timing of run r9 with lane 2's clock alignment buffer 40 and 60 ps slower at SS, 27 and 40 ps at FF (the record of runs x4 and x5)
      - -3.5 and +14.4 in flat timing
      - not recorded
      - +9.1 at SS; +4.8 and -8.6 at FF in flat timing
@@ -521,7 +521,7 @@ area including macros.
    * - x6
      - c604bc4
      - top
-     - synthesis to final stage on run r9's partition views with lane 2 aligned 80 ps after the top's, four threads (runs/x4_x5_lane2_shim.rst); flat timing on the final stage's own extraction, no sign-off run
+     - synthesis to final stage on run r9's partition views with lane 2 aligned 80 ps after the top's, four threads (the record of runs x4 and x5); flat timing on the final stage's own extraction, no sign-off run
      - +23.9 (ECO stage); +10.9 in flat timing
      - 0
      - +5.0 (ECO stage); +6.1 at SS and +4.8 at FF in flat timing
@@ -531,7 +531,7 @@ area including macros.
    * - r10
      - c604bc4
      - lane
-     - release 1.0: make signoff from an empty build folder at seven threads (runs/r10_release.rst); sign-off run with --record: SIGNOFF PASS
+     - release 1.0: make signoff from an empty build folder at seven threads (run r10's record); sign-off run with --record: SIGNOFF PASS
      - +3.2 (sign-off)
      - 0
      - +4.8 (FF, sign-off)
@@ -571,7 +571,7 @@ area including macros.
    * - r11
      - 03512d6
      - lane
-     - release 1.1: make signoff from an empty build folder at seven threads (runs/r11_release.rst); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS
+     - release 1.1: make signoff from an empty build folder at seven threads (run r11's record); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS
      - +3.2 (sign-off)
      - 0
      - +4.8 (FF, sign-off)
@@ -601,7 +601,7 @@ area including macros.
    * - r12
      - 81da344
      - lane
-     - release 1.2: make signoff from an empty build folder at seven threads (runs/r12_release.rst); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS; every figure equals run r11's
+     - release 1.2: make signoff from an empty build folder at seven threads (run r12's record); ECO stage clean in its fourth round; sign-off run with --record: SIGNOFF PASS; every figure equals run r11's
      - +3.2 (sign-off)
      - 0
      - +4.8 (FF, sign-off)
@@ -631,7 +631,7 @@ area including macros.
    * - x8
      - 1bec528
      - switch
-     - trial of the repaired RTL: make signoff from an empty build folder; ECO stage clean in its third round; sign-off run by hand: SIGNOFF PASS (29 checks) (runs/x8_repaired_rtl.rst)
+     - trial of the repaired RTL: make signoff from an empty build folder; ECO stage clean in its third round; sign-off run by hand: SIGNOFF PASS (29 checks) (run x8's record)
      - +5.9 (sign-off)
      - 0
      - +3.3 at FF (sign-off)
@@ -641,7 +641,7 @@ area including macros.
    * - x8
      - 1bec528
      - lane
-     - trial of the repaired RTL: ECO stage, not converging (round 3: setup -12.9 ps, hold -4.0 ps, 41 slew and capacitance pins on a scan-enable net) (runs/x8_repaired_rtl.rst)
+     - trial of the repaired RTL: ECO stage, not converging (round 3: setup -12.9 ps, hold -4.0 ps, 41 slew and capacitance pins on a scan-enable net) (run x8's record)
      - not measured
      - not measured
      - not measured
@@ -651,7 +651,7 @@ area including macros.
    * - x9
      - 251a62c
      - lane
-     - trial of the repaired RTL with the port clock relay and the ECO's whole-net split: make signoff from an empty build folder, stopped after the partitions' sign-off; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/x9_repaired_layout.rst)
+     - trial of the repaired RTL with the port clock relay and the ECO's whole-net split: make signoff from an empty build folder, stopped after the partitions' sign-off; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (run x9's record)
      - +14.0 (sign-off)
      - 0
      - +4.0 at FF (sign-off)
@@ -661,7 +661,7 @@ area including macros.
    * - x9
      - 251a62c
      - switch
-     - as run x8 up to global route, byte for byte; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/x9_repaired_layout.rst)
+     - as run x8 up to global route, byte for byte; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (run x9's record)
      - +5.9 (sign-off)
      - 0
      - +3.3 at FF (sign-off)
@@ -671,7 +671,7 @@ area including macros.
    * - x9
      - 5d276d9
      - top
-     - trial: make top-final at 14 threads on run x9's partitions, stopped in detailed route (runs/x9_repaired_layout.rst)
+     - trial: make top-final at 14 threads on run x9's partitions, stopped in detailed route (run x9's record)
      - +62.6 (global route)
      - 0
      - +5.1 (global route)
@@ -681,7 +681,7 @@ area including macros.
    * - r13
      - 2aa8b93
      - lane
-     - release run of the repaired RTL: make signoff from an empty build folder at seven threads (runs/r13_release.rst); detailed placement mirrored cells unlike run x9; ECO stage clean in its fourth round; SIGNOFF PASS (28 checks)
+     - release run of the repaired RTL: make signoff from an empty build folder at seven threads (run r13's record); detailed placement mirrored cells unlike run x9; ECO stage clean in its fourth round; SIGNOFF PASS (28 checks)
      - +15.4 (sign-off)
      - 0
      - +5.5 at FF (sign-off)
@@ -691,7 +691,7 @@ area including macros.
    * - r13
      - 2aa8b93
      - switch
-     - as run x9, byte for byte up to detailed route; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (runs/r13_release.rst)
+     - as run x9, byte for byte up to detailed route; ECO stage clean in its third round; SIGNOFF PASS (28 checks) (run r13's record)
      - +5.9 (sign-off)
      - 0
      - +3.3 at FF (sign-off)
@@ -701,7 +701,7 @@ area including macros.
    * - r13
      - 2aa8b93
      - top
-     - global route at 14 threads: 0 overflow after 41 congestion iterations, then repair_design stopped on RSZ-3006 at a held shim repeater (runs/r13_release.rst)
+     - global route at 14 threads: 0 overflow after 41 congestion iterations, then repair_design stopped on RSZ-3006 at a held shim repeater (run r13's record)
      - -170.6 (global route, before repair)
      - -248.8
      - -6.9 (global route, before repair)
@@ -711,7 +711,7 @@ area including macros.
    * - x10
      - 2785448
      - top
-     - trial: the global route stage alone at 14 threads on run r13's tree database, with the held repeaters released for repair_design; 170 buffers in 95 nets, then no slew miss (runs/r13_release.rst)
+     - trial: the global route stage alone at 14 threads on run r13's tree database, with the held repeaters released for repair_design; 170 buffers in 95 nets, then no slew miss (run r13's record)
      - +28.0 (global route)
      - 0
      - +5.0 (global route)
@@ -721,7 +721,7 @@ area including macros.
    * - r14
      - 2785448
      - lane
-     - next release run: make signoff from an empty build folder at seven threads; its databases equal run r13's byte for byte through global route, where the session's runs stopped (runs/r13_release.rst)
+     - next release run: make signoff from an empty build folder at seven threads; its databases equal run r13's byte for byte through global route, where the session's runs stopped (run r13's record)
      - +3.3 (global route)
      - 0
      - +18.2 (global route; -5.7 at FF)
@@ -731,7 +731,7 @@ area including macros.
    * - r14
      - 2785448
      - switch
-     - next release run, as the lane: equal to run r13 through global route, where the session's runs stopped (runs/r13_release.rst)
+     - next release run, as the lane: equal to run r13 through global route, where the session's runs stopped (run r13's record)
      - -3.2 (global route)
      - -3.2
      - +13.6 (global route; -1.7 at FF)

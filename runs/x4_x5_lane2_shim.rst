@@ -72,7 +72,7 @@ which the top's hold repair sees on the views.
 The fix
 -------
 
-Commit c604bc4 aligns lane 2's registers 80 ps after the top's, instead of 20 ps (doc/plan.rst, Budgets). On run
+Commit c604bc4 aligns lane 2's registers 80 ps after the top's, instead of 20 ps (design plan, Budgets). On run
 r9's partition views the top's tree stage then placed lane 2's registers +80.6 ps after the top's at SS (run r9:
 +8.4 ps), and the top's global route stage ended with setup +44.3 ps and hold +4.7 ps at SS and +5.2 ps at FF (run
 r9: -0.8, +5.1 and +5.1 ps).

@@ -2,7 +2,7 @@ Run x9: the partitions of the repaired RTL, with the mended clock tree and ECO s
 =====================================================================================
 
 Run x9 began as ``make signoff SIGNOFF_FLAGS=--record THREADS=7`` from an empty build folder at 01:10 on commit
-251a62c, which mends the two causes of run x8's non-converging lane ECO stage (runs/x8_repaired_rtl.rst). Its
+251a62c, which mends the two causes of run x8's non-converging lane ECO stage (run x8's record). Its
 checkout then moved twice, each time to a commit that changes no input of a stage that had started:
 
 - at 01:12 to dfdefaf, which changes only the plan and signoff/pending (run x8's rows lane:slack and lane:electrical

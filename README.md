@@ -8,7 +8,7 @@ skipped rounds. It is built in ASAP7 at 1.0 GHz as a top level (fom_top) holding
 
 <img src="runs/r12/top_routes_small.png" width="600" alt="routed top before fill, signal routes by destination, run r12">
 
-Release 1.2 is commit 81da344. Its run, r12 (runs/r12_release.rst), is one `make signoff` from an empty build folder
+Release 1.2 is commit 81da344. Its run, r12, is one `make signoff` from an empty build folder
 on that commit, followed by `make handoff`, and it gives SIGNOFF PASS at every level with every own check passing.
 Since then commit 1bec528 has repaired three faults of the RTL, in the hclk half of the bridge after a short
 `hresetn` pulse, in the page announcement after a strobe error and in multiframe lock after a wrong OMF, and the
@@ -20,7 +20,7 @@ has not been measured again since.
 |---|---|---|---|
 | Throughput, every TS mapped: 16 blocks per active cycle | 16.0 | bench test=workload (sign-off) | met |
 | Map read to framer port: at most 16 cycles | 11 cycles over 3,000 output cycles | tests/run_tests.sh latency (r12) | met |
-| Cells: about 113,000 (estimate) | 167,661 at synthesis (lane 33,371 x 4, switch 24,315, top 9,858); 164,158 on the frozen RTL of run r3, the corrected plan (doc/plan.rst, Budgets) | r10, r3 | 48% over the estimate |
+| Cells: about 113,000 (estimate) | 167,661 at synthesis (lane 33,371 x 4, switch 24,315, top 9,858); 164,158 on the frozen RTL of run r3, the corrected plan (design plan, Budgets) | r10, r3 | 48% over the estimate |
 | SRAMs: 36 | 36 (8 per lane, 4 in the switch) | r3 | met |
 | Setup at SS, 1.0 GHz, OCV 5%: lane | passes in sign-off (+3.2 ps) | r12 | met |
 | Setup at SS: switch | passes in sign-off (+12.4 ps) | r12 | met |
@@ -49,7 +49,7 @@ has not been measured again since.
 Release 1.2 is signed off. Run r12, one `make signoff SIGNOFF_FLAGS=--record THREADS=7` from an empty build folder on
 commit 81da344, gives SIGNOFF PASS at the lane (28 checks), the switch (28) and the top (29), in both modes, and every
 own check passes: flat timing at SS and FF, the sensor's drop and routing, targets, channel use, latency, the R4 run
-and scan shift at every level (runs/r12_release.rst). Its figures equal run r11's; `--record` left runs/signoff.csv
+and scan shift at every level (run r12's record). Its figures equal run r11's; `--record` left runs/signoff.csv
 as it was. `make handoff` built every view from run r12's final databases and read each back.
 
 The RTL at this commit is not signed off. It carries the repairs of commit 1bec528, each with its own bench run that
@@ -61,17 +61,17 @@ fails on the RTL of release 1.2 (tests/run_tests.sh r10):
 | A strobe error that cut a read round while a passed page waited let the next read round announce the page, and the preloads met the reads | test=strobe_cut_swap, depths 12, 25 and 32 |
 | A single frame start with a wrong OMF gave multiframe lock at a wrong position | test=omf_error at depths 12, 25 and 32, and with +omf_relock (the relock at the next true boundary) at depth 25 |
 
-Run x8 (runs/x8_repaired_rtl.rst), a trial layout of the repaired RTL, gave SIGNOFF PASS at the switch, but its
+Run x8, a trial layout of the repaired RTL, gave SIGNOFF PASS at the switch, but its
 lane's ECO stage did not converge: a port clock group on an 86 um leaf, and a scan-enable net whose far pin got a
 buffer of its own at that pin in each round while timing repair waited for the next round. Commit 251a62c mends both
 in the flow: a port clock group far from its buffer gets a relay, and the ECO stage splits all loads of such a net
-and repairs timing in every round. Run x9 (runs/x9_repaired_layout.rst), from an empty build folder on that commit,
+and repairs timing in every round. Run x9, from an empty build folder on that commit,
 gives SIGNOFF PASS at the lane (28 checks: setup +14.0 ps, hold +4.0 ps at FF, clock slew 50.4 ps) and at the switch
 (28 checks, its figures equal to run x8's: setup +5.9 ps, hold +3.3 ps at FF), and both meet their targets. Its top
 reached global route with no overflow (setup +62.6 ps, hold +5.1 ps, on global-route estimates) and was still
 building when the run was stopped, so run x9 is a trial.
 
-Run r13 (runs/r13_release.rst), the release run of the repaired RTL, is `make signoff` from an empty build folder on
+Run r13, the release run of the repaired RTL, is `make signoff` from an empty build folder on
 commit 2aa8b93. Its lane (28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures)
 give SIGNOFF PASS, and latency, R4, the partitions' targets and scan shift pass. Its lane's detailed placement
 mirrored cells unlike run x9's on the same database, so its lane and top differ from run x9's. The top's global route
@@ -104,7 +104,7 @@ Open items:
 Closed in run r12: one `make signoff` from an empty build folder at the release commit that gives SIGNOFF PASS at
 every level in a single run (run r11 needed a second sign-off run of the top after a stale pending row was removed).
 
-Closed in run r11 (commit 03512d6, runs/r11_release.rst, each class with its report lines before, cause, fix and
+Closed in run r11 (commit 03512d6, run r11's record, each class with its report lines before, cause, fix and
 figures after):
 
 - Flat timing at SS, run r10's setup -100.9 ps from `scan_in[18]` into the switch: the timing views carried no slew
@@ -118,8 +118,8 @@ figures after):
   ps from clock to output; it fails on a netlist with one shift enable tied low.
 
 Closed in run r10: one `make signoff` from an empty build folder through every step, and run r9's flat setup miss at
-lane 2's shim inputs (-39.3 ps), by aligning lane 2's registers 80 ps after the top's (doc/plan.rst, Budgets; runs x4
-to x6 in runs/x4_x5_lane2_shim.rst).
+lane 2's shim inputs (-39.3 ps), by aligning lane 2's registers 80 ps after the top's (design plan, Budgets; runs x4
+to x6 in the record of runs x4 and x5).
 
 Closed before: the specification, the reference model, the full RTL of every level, the page swap without a skipped
 round and its review cases, the self-checking testbench with coverage in CI, the own R4, R10, latency and scan shift
@@ -138,8 +138,8 @@ tests/, the flow in flow/ and Makefile, the sign-off configuration in signoff/, 
 After run r5 the RTL changed, as the closure allowed for the skew tolerance under swaps and queue depth 12: a page
 swap no longer skips a round. The switch announces a page change one 13-cycle round ahead, the lanes preload the heads
 that the running page leaves unread, and the page check refuses a page that reads a slot more than two output cycles
-earlier than the running page (doc/interface.rst, doc/plan.rst). Two reviews of the change added the cases S17 to S32
-to doc/design_review.rst, each with its fix and bench run; the own R10 workload passes at depths 12, 25 and 32. Runs r6
+earlier than the running page (Interface and design plan). Two reviews of the change added the cases S17 to S32
+to the design review, each with its fix and bench run; the own R10 workload passes at depths 12, 25 and 32. Runs r6
 and r7 are built with it (run r7: lane 33,371 and switch 24,315 cells at synthesis, against 32,622 and 23,868 on the
 frozen RTL).
 
@@ -147,10 +147,10 @@ The queue depth stays at 25. Across the depths that give 36 SRAMs (13 to 25) the
 (depth 13 gave 29,513 cells per lane), so no depth comes near 113,000. The excess is in logic that does not scale with
 the depth, and a smaller depth would cut the skew tolerance from 250 ns to 96 ns, which is function.
 
-Earlier runs: run r11 (runs/r11_release.rst, release 1.1) closed flat timing at SS, the top's hold and the top's scan
-flush, and signed off the top in a second sign-off run on its build; run r9 (runs/r9_closure.rst) signed off every
-level on reused build folders; run r8 (runs/r8_closure.rst) is `make signoff` from an empty build folder, whose top
-stopped at 4 M6 shorts at lane 1's east edge; runs r5 to r7 (runs/r5_closure.rst to runs/r7_closure.rst) are the
+Earlier runs: run r11 (release 1.1) closed flat timing at SS, the top's hold and the top's scan
+flush, and signed off the top in a second sign-off run on its build; run r9 signed off every
+level on reused build folders; run r8 is `make signoff` from an empty build folder, whose top
+stopped at 4 M6 shorts at lane 1's east edge; runs r5 to r7 are the
 closure rounds on the frozen RTL and on the swap change.
 
 ## Tools
@@ -178,9 +178,9 @@ the figures in runs/signoff.csv), and `python3 tests/collect_run.py NAME` copies
 runs/NAME.
 The flow's stages are synthesis, floorplan, grid, global placement with scan stitching, resizing, detailed
 placement, clock tree, global route, detailed route, the ECO stage on the routed database and the final stage (fill,
-GDS, extraction); run r12 (runs/r12_release.rst) is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of every level from the
-final databases into build/handoff and reads each back with the tool that uses it (doc/integration.rst describes
-them), and `make pictures` draws each routed level before fill.
+GDS, extraction); run r12 is `make signoff` from an empty build folder. `make handoff` writes the hand-off views of
+every level from the final databases into build/handoff and reads each back with the tool that uses it (the
+integration notes describe them), and `make pictures` draws each routed level before fill.
 
 The steps of `make ci` run side by side (six jobs, OpenROAD on four threads), and the top's mutants are the longest of
 them. A whole `.ci/run` on a fresh clone of commit cdba669 with an empty HOME passed in 9 min 58 s while one of the
@@ -203,5 +203,5 @@ the top: the GDS (the top's merged with the partitions'), the LEF abstract, Libe
 with and without supply pins, SPEF at each corner and the SDC of each mode (func, shift), with the partitions'
 budget table; and the sensor's LEF, Liberty at SS, TT and FF and its behavioural model. It reads each view back with
 the tool that uses it (OpenROAD, OpenSTA, KLayout, Icarus Verilog) and fails on one that cannot be read. Release 1.2's
-views were built and read back in run r12 (runs/r12/handoff_readback.txt); doc/integration.rst is the reference for
+views were built and read back in run r12 (runs/r12/handoff_readback.txt); the integration notes are the reference for
 integrating them. Views are built, not committed.

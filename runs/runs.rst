@@ -721,20 +721,40 @@ area including macros.
    * - r14
      - 2785448
      - lane
-     - next release run: make signoff from an empty build folder at seven threads; its databases equal run r13's byte for byte through global route, where the session's runs stopped (run r13's record)
-     - +3.3 (global route)
+     - release run: make signoff from an empty build folder at seven threads, over two sessions; equal to run r13 byte for byte through the final stage and its views; ECO stage clean in its fourth round; SIGNOFF PASS (28 checks, run r13's figures)
+     - +15.4 (sign-off)
      - 0
-     - +18.2 (global route; -5.7 at FF)
-     - 0 at global route
-     - not run
+     - +5.5 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
      - not recorded
    * - r14
      - 2785448
      - switch
-     - next release run, as the lane: equal to run r13 through global route, where the session's runs stopped (run r13's record)
-     - -3.2 (global route)
-     - -3.2
-     - +13.6 (global route; -1.7 at FF)
+     - release run, as the lane: equal to run r13 byte for byte through the final stage and its views; ECO stage clean in its third round; SIGNOFF PASS (28 checks, run r13's figures)
+     - +5.9 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - r14
+     - 2785448
+     - top
+     - release run at 14 threads: equal to run r13 through the clock tree stage and to run x10 through global route, byte for byte; in detailed route when the session's runs stopped
+     - +28.0 (global route)
+     - 0
+     - +5.0 (global route; +5.9 at FF)
      - 0 at global route
+     - not run
+     - not recorded
+   * - x11
+     - 2785448
+     - top
+     - trial: detailed route and ECO stage by hand at four threads, lowest priority, on run x10's global route database; 0 violations after 13 iterations, no retry; ECO round 1 on the extraction: setup -5.3 ps, hold -17.9 ps, 7 slew and capacitance pins; stopped in that round (run x11's record)
+     - -5.3 (extraction after detailed route)
+     - not recorded
+     - -17.9 (extraction after detailed route)
+     - 0 routing violations (detailed route)
      - not run
      - not recorded

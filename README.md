@@ -71,16 +71,21 @@ gives SIGNOFF PASS at the lane (28 checks: setup +14.0 ps, hold +4.0 ps at FF, c
 reached global route with no overflow (setup +62.6 ps, hold +5.1 ps, on global-route estimates) and was still
 building when the run was stopped, so run x9 is a trial.
 
-Run r13, the release run of the repaired RTL, is `make signoff` from an empty build folder on
-commit 2aa8b93. Its lane (28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures)
-give SIGNOFF PASS, and latency, R4, the partitions' targets and scan shift pass. Its lane's detailed placement
-mirrored cells unlike run x9's on the same database, so its lane and top differ from run x9's. The top's global route
-stage then stopped: the router detoured a net between two of the top's held shim repeaters, 74 um apart, to 829 ps of
-slew, and repair_design cannot buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held repeaters for
-each repair_design of that stage; on run r13's tree database (run x10) the stage then passed with setup +28.0 ps and
-hold +5.0 ps. Run r14, `make signoff` from an empty build folder on commit 2785448, is the next release run. Its
-partitions' databases equal run r13's byte for byte through global route, where its first session's runs stopped;
-it goes on from there in the same build folder, since no stage input has changed after that commit.
+Run r13, the release run of the repaired RTL, is `make signoff` from an empty build folder on commit 2aa8b93. Its lane
+(28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures) give SIGNOFF PASS, and
+latency, R4, the partitions' targets and scan shift pass. Its lane's detailed placement mirrored cells unlike run x9's
+on the same database, so its lane and top differ from run x9's. The top's global route stage then stopped: the router
+detoured a net between two of the top's held shim repeaters, 74 um apart, to 829 ps of slew, and repair_design cannot
+buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held repeaters for each repair_design of that
+stage; on run r13's tree database (run x10) the stage then passed with setup +28.0 ps and hold +5.0 ps. Run r14, `make
+signoff` from an empty build folder on commit 2785448, is the next release run; it goes on from its last finished
+stage in the same build folder, since no stage input has changed after that commit. Its partitions' databases and
+views equal run r13's byte for byte, and both give SIGNOFF PASS (28 checks each, run r13's figures); latency and R4
+pass. Its top equals run r13's byte for byte through the clock tree stage, and its global route stage repeated run
+x10's byte for byte (setup +28.0 ps, hold +5.0 ps at SS and +5.9 ps at FF). Its top's detailed route had not finished
+when its second session's runs stopped. Run x11, the top's detailed route by hand on run x10's database at four
+threads, ended with no violation after 13 iterations and needed no retry; its ECO stage's first round read setup -5.3
+ps and hold -17.9 ps on the extraction and had not ended when the runs stopped.
 
 Open items:
 
@@ -90,10 +95,11 @@ Open items:
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
   SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r14, started on commit 2785448).
   The partitions take about 3 h 30 min at seven threads, and the top, at 14 threads, has not yet run past global
-  route on the repaired RTL; flat timing and the top's scan shift have not run on it.
+  route in a release run of the repaired RTL; the top's sign-off run, flat timing and the top's scan shift have not
+  run on it.
 - The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
-  stage 74 um long runs through buffers 430 um apart by Manhattan distance. How the detailed route, the ECO stage and
-  flat timing treat such a detour has not been seen.
+  stage 74 um long runs through buffers 430 um apart by Manhattan distance. Run x11 routed that database with no
+  violation; how the ECO stage and flat timing treat such a detour has not been seen.
 - Run x9's lane and run r13's parted at the detailed placement of the same database, which mirrored cells
   differently; run r14 repeats run r13's lane byte for byte through its clock tree stage. What made run x9's differ
   was not found, so a run from an empty build folder may differ from an earlier one at the same thread count.

@@ -39,3 +39,10 @@ stage converges on this layout, and with what figures, was not seen.
 Run r14's top has the same partitions' views and the same tree database as run r13 (byte for byte), so its global
 route stage repeats run x10's at the same thread count, and run x11 previews its detailed route at another thread
 count.
+
+Pictures
+--------
+
+``make pictures-top PICTURE_RUN=x11``, with the top's database set to run x11's detailed route, drew
+runs/x11/top_routes.png (signal routes by destination) and runs/x11/top_cells.png (cells by kind). Run r14's
+partitions equal run r13's, whose pictures are runs/r13/lane_cells.png and runs/r13/switch_cells.png.

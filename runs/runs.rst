@@ -741,7 +741,7 @@ area including macros.
    * - r14
      - 2785448
      - top
-     - release run at 14 threads: equal to run r13 through the clock tree stage and to run x10 through global route, byte for byte; in detailed route when the session's runs stopped
+     - release run at 14 threads: equal to run r13 through the clock tree stage and to run x10 through global route, byte for byte; in detailed route when the session's runs stopped, and its build folder was gone at the next session, so the run ended there
      - +28.0 (global route)
      - 0
      - +5.0 (global route; +5.9 at FF)
@@ -756,5 +756,35 @@ area including macros.
      - not recorded
      - -17.9 (extraction after detailed route)
      - 0 routing violations (detailed route)
+     - not run
+     - not recorded
+   * - r15
+     - 5c55947
+     - lane
+     - release run: make signoff from an empty build folder at seven threads; detailed placement as run r13's, then parts from it before the routed database; ECO stage clean in its fourth round; SIGNOFF PASS (28 checks; run r15's record)
+     - +8.1 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - r15
+     - 5c55947
+     - switch
+     - release run, as the lane; ECO stage clean in its third round; SIGNOFF PASS (28 checks, run r13's figures)
+     - +5.9 (sign-off)
+     - 0
+     - +3.3 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off)
+     - not recorded
+   * - r15
+     - 5c55947
+     - top
+     - release run at 14 threads on run r15's partition views: clock tree stage; in global route when the session's runs stopped
+     - +20.6 (clock tree stage, placement estimates)
+     - 0
+     - +5.5 (clock tree stage; +4.9 at FF)
+     - not reached
      - not run
      - not recorded

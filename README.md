@@ -72,20 +72,24 @@ reached global route with no overflow (setup +62.6 ps, hold +5.1 ps, on global-r
 building when the run was stopped, so run x9 is a trial.
 
 Run r13, the release run of the repaired RTL, is `make signoff` from an empty build folder on commit 2aa8b93. Its lane
-(28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures) give SIGNOFF PASS, and
-latency, R4, the partitions' targets and scan shift pass. Its lane's detailed placement mirrored cells unlike run x9's
-on the same database, so its lane and top differ from run x9's. The top's global route stage then stopped: the router
-detoured a net between two of the top's held shim repeaters, 74 um apart, to 829 ps of slew, and repair_design cannot
-buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held repeaters for each repair_design of that
-stage; on run r13's tree database (run x10) the stage then passed with setup +28.0 ps and hold +5.0 ps. Run r14, `make
-signoff` from an empty build folder on commit 2785448, is the next release run; it goes on from its last finished
-stage in the same build folder, since no stage input has changed after that commit. Its partitions' databases and
-views equal run r13's byte for byte, and both give SIGNOFF PASS (28 checks each, run r13's figures); latency and R4
-pass. Its top equals run r13's byte for byte through the clock tree stage, and its global route stage repeated run
-x10's byte for byte (setup +28.0 ps, hold +5.0 ps at SS and +5.9 ps at FF). Its top's detailed route had not finished
-when its second session's runs stopped. Run x11, the top's detailed route by hand on run x10's database at four
-threads, ended with no violation after 13 iterations and needed no retry; its ECO stage's first round read setup -5.3
-ps and hold -17.9 ps on the extraction and had not ended when the runs stopped.
+(28 checks: setup +15.4 ps, hold +5.5 ps at FF) and switch (28 checks, run x9's figures) give SIGNOFF PASS. The top's
+global route stage then stopped: the router detoured a net between two of the top's held shim repeaters, 74 um apart,
+to 829 ps of slew, and repair_design cannot buffer ahead of a held cell (RSZ-3006). Commit 2785448 releases the held
+repeaters for each repair_design of that stage; on run r13's tree database (run x10) the stage then passed with setup
++28.0 ps and hold +5.0 ps. Run r14, `make signoff` from an empty build folder on commit 2785448, repeated run r13's
+partitions byte for byte and run x10's global route, and was in the top's detailed route when its second session's
+runs stopped; its build folder was gone at the next session, so it ended there. Run x11, the top's detailed route by
+hand on run x10's database at four threads, ended with no violation after 13 iterations and needed no retry; its ECO
+stage's first round read setup -5.3 ps and hold -17.9 ps on the extraction and had not ended when the runs stopped.
+
+Run r15, `make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14` from an empty build folder on commit 5c55947
+(the stage inputs of commit 2785448), is the release run now. Its lane (28 checks: setup +8.1 ps, hold +5.0 ps at FF)
+and switch (28 checks, run r13's figures: setup +5.9 ps, hold +3.3 ps at FF) give SIGNOFF PASS, and latency and R4
+pass. Its top ended its clock tree stage with setup +20.6 ps and hold +4.9 ps at FF on placement estimates and was in
+its global route stage when this session's runs stopped (run r15's record). Its top's detailed route, ECO and final
+stages, the top's sign-off run, the checks on the final databases, flat timing, the top's scan flush and `make
+handoff` have not run. Its build folder lies outside the checkout; a make in it goes on from its last finished stage
+while no stage input changes.
 
 Open items:
 
@@ -93,16 +97,19 @@ Open items:
   stopped on RSZ-3006); the row leaves once a sign-off run of the top measures it, since a row under which nothing
   fails stops that run.
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
-  SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r14, started on commit 2785448).
-  The partitions take about 3 h 30 min at seven threads, and the top, at 14 threads, has not yet run past global
-  route in a release run of the repaired RTL; the top's sign-off run, flat timing and the top's scan shift have not
-  run on it.
+  SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r15, started on commit 5c55947).
+  The partitions take about 3 h 40 min at seven threads, the top about an hour to its clock tree stage at 14
+  threads, and no release run of the repaired RTL has yet taken the top past its detailed route; the top's sign-off
+  run, flat timing and the top's scan shift have not run on it. A whole run takes longer than one session, so it
+  finishes only where its build folder outlasts the session.
 - The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
   stage 74 um long runs through buffers 430 um apart by Manhattan distance. Run x11 routed that database with no
   violation; how the ECO stage and flat timing treat such a detour has not been seen.
-- Run x9's lane and run r13's parted at the detailed placement of the same database, which mirrored cells
-  differently; run r14 repeats run r13's lane byte for byte through its clock tree stage. What made run x9's differ
-  was not found, so a run from an empty build folder may differ from an earlier one at the same thread count.
+- Runs from an empty build folder on the same stage inputs and thread counts do not always repeat: run x9's lane
+  and run r13's parted at the detailed placement of the same database, which mirrored cells differently, and run
+  r15's lane parted from run r13's between its detailed placement (equal wire length) and its routed database (ECO
+  round 1: setup +8.7 ps against -21.7 ps), where run r14 had repeated run r13 byte for byte. The switch repeated in
+  all three. What makes the lane differ was not found.
 - The switch's hold at FF is +3.3 ps alone; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.

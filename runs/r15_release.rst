@@ -1,5 +1,5 @@
-Run r15: release run of the repaired RTL, partitions signed off
-===============================================================
+Run r15: release run of the repaired RTL, partitions signed off, top routing
+===========================================================================
 
 Run r15 is ``make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14`` from an empty build folder on commit
 5c55947, started at 00:05 as the release run of the repaired RTL. Run r14's build folder (commit 2785448) lay outside
@@ -10,7 +10,7 @@ top's synthesis was made ahead by ``make build/top/1_synth.v THREADS=7 TOP_THREA
 (13 s, the same key that the run's own step then found made). Its checkout did not move.
 
 Where the session's runs stopped, both partitions had built and given SIGNOFF PASS, latency and R4 had passed, and the
-top was in its global route stage. The top's detailed route, ECO and final stages, its sign-off run, the checks on
+top had passed its global route stage and was in its detailed route. The top's detailed route, ECO and final stages, its sign-off run, the checks on
 its final database, flat timing, the top's scan flush and ``make handoff`` have not run. Run r15 is not a release:
 the signed-off layout is still release 1.2 (run r12).
 
@@ -30,7 +30,7 @@ the signed-off layout is still release 1.2 (run r12).
    * - latency, R4
      - pass: 11 cycles from a map read to ``odu_block`` (at most 16); no unknown control output after reset
    * - build of the top
-     - in its global route stage when the runs stopped, below
+     - through global route (setup +55.9 ps, hold +5.0 ps at SS), in its detailed route when the runs stopped, below
 
 The lines are the sign-off runs' items (build/signoff/lane/report.json and switch/report.json); the step's summary
 and the excerpts that tests/collect_run.py writes come only at the end of ``make signoff``, so runs/r15 holds none
@@ -73,4 +73,22 @@ The top
 
 The top started at 03:46 on the partitions' final views (so on this lane's views, not run r13's), and ended its clock
 tree stage at 04:42 with setup +20.6 ps, hold +5.5 ps at SS and +4.9 ps at FF on placement estimates (run r13: +10.5
-ps, +4.0 ps and +3.2 ps). Its global route started at 04:42 and was in its congestion iterations at 04:57.
+ps, +4.0 ps and +3.2 ps). Its global route stage ran from 04:42 to 05:07: 40 congestion iterations (run r13's, 41)
+left no overflow, and the first estimate after it read setup -18.3 ps and hold -5.2 ps at SS with 25 slew and
+capacitance misses. The held repeaters were released for each repair_design (commit 2785448), and the stage passed:
+
+.. code-block:: text
+
+   groute design round 1: 25 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 142 buffers in 84 nets.
+   groute: 4294 held cells released for repair_design
+   groute design round 2: 10 slew and capacitance misses
+   [INFO RSZ-0038] Inserted 8 buffers in 5 nets.
+   groute design round 3: 0 slew and capacitance misses
+   [INFO RSZ-0032] Inserted 24 hold buffers.
+   [INFO ANT-0002] Found 0 net violations.
+
+It ended with setup +55.9 ps at SS, hold +5.0 ps at SS and +5.6 ps at FF on global-route estimates (17,613 cells,
+SLVT 27.8%, utilization 65.0%; run x10: +28.0 ps, +5.0 ps and +5.9 ps). Where its buffers stand against the
+detours, as in run x10, was not looked at. The top's detailed route started at 05:07 and was running when this
+session's runs stopped.

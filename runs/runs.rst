@@ -781,10 +781,10 @@ area including macros.
    * - r15
      - 5c55947
      - top
-     - release run at 14 threads on run r15's partition views: clock tree stage; in global route when the session's runs stopped
-     - +20.6 (clock tree stage, placement estimates)
+     - release run at 14 threads on run r15's partition views: global route, 0 overflow after 40 congestion iterations, 150 buffers in 89 nets, 24 hold buffers; in detailed route when the session's runs stopped (run r15's record)
+     - +55.9 (global route)
      - 0
-     - +5.5 (clock tree stage; +4.9 at FF)
-     - not reached
+     - +5.0 (global route; +5.6 at FF)
+     - 0 at global route
      - not run
      - not recorded

@@ -85,11 +85,11 @@ stage's first round read setup -5.3 ps and hold -17.9 ps on the extraction and h
 Run r15, `make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14` from an empty build folder on commit 5c55947
 (the stage inputs of commit 2785448), is the release run now. Its lane (28 checks: setup +8.1 ps, hold +5.0 ps at FF)
 and switch (28 checks, run r13's figures: setup +5.9 ps, hold +3.3 ps at FF) give SIGNOFF PASS, and latency and R4
-pass. Its top ended its clock tree stage with setup +20.6 ps and hold +4.9 ps at FF on placement estimates and was in
-its global route stage when this session's runs stopped (run r15's record). Its top's detailed route, ECO and final
-stages, the top's sign-off run, the checks on the final databases, flat timing, the top's scan flush and `make
-handoff` have not run. Its build folder lies outside the checkout; a make in it goes on from its last finished stage
-while no stage input changes.
+pass. Its top's global route stage passed with no overflow after 40 congestion iterations (setup +55.9 ps, hold +5.0
+ps at SS and +5.6 ps at FF on global-route estimates), and its detailed route was running when this session's runs
+stopped (run r15's record). Its top's detailed route, ECO and final stages, the top's sign-off run, the checks on the
+final databases, flat timing, the top's scan flush and `make handoff` have not run. Its build folder lies outside the
+checkout; a make in it goes on from its last finished stage while no stage input changes.
 
 Open items:
 

@@ -33,8 +33,8 @@ the signed-off layout is still release 1.2 (run r12).
      - through global route (setup +55.9 ps, hold +5.0 ps at SS), in its detailed route when the runs stopped, below
 
 The lines are the sign-off runs' items (build/signoff/lane/report.json and switch/report.json); the step's summary
-and the excerpts that tests/collect_run.py writes come only at the end of ``make signoff``, so runs/r15 holds none
-yet.
+and the excerpts that tests/collect_run.py writes come only at the end of ``make signoff``, so runs/r15 holds only
+the pictures below.
 
 The partitions
 --------------
@@ -92,3 +92,12 @@ It ended with setup +55.9 ps at SS, hold +5.0 ps at SS and +5.6 ps at FF on glob
 SLVT 27.8%, utilization 65.0%; run x10: +28.0 ps, +5.0 ps and +5.9 ps). Where its buffers stand against the
 detours, as in run x10, was not looked at. The top's detailed route started at 05:07 and was running when this
 session's runs stopped.
+
+Pictures
+--------
+
+``make -f pictures.mk pictures-lane pictures-switch PICTURE_RUN=r15`` drew the partitions from their ECO stages'
+databases, before fill: runs/r15/lane_cells.png and runs/r15/switch_cells.png (cells by kind). runs/r15/lane_place.png,
+lane_final.png, switch_place.png and switch_final.png are the flow's own pictures of the placed and final databases.
+The switch's placement and final pictures equal run r13's byte for byte, as does the lane's placement picture; the
+lane's final picture differs from run r13's. The cells pictures name their run in the title and were not compared.

@@ -54,11 +54,14 @@ foreach master {fom_lane fom_switch} {
 # micron of M7, so each pin meets M8 within 2 um. The core's M8 straps stop
 # 1 um beyond the halo, and with a 2 um halo those ends fall between two M9
 # straps on both sides: at 1.2 um the east ends lay 0.04 um over an M9
-# strap, where pdngen put vias of one cut column (V8.AUX.1)
+# strap, where pdngen put vias of one cut column (V8.AUX.1). The stack from a
+# pin to its M7 strap lands on M6 across the pin's full 1.2 um height unless
+# its rows are capped, and the kit allows M6 at most 640 nm across (M6.W.2):
+# eight rows of cuts at the 78 nm pitch give a 600 nm landing, 48 cuts a pin.
 define_pdn_grid -name sensor -macro -cells fom_tvsensor -halo {2.0 2.0 2.0 2.0} -voltage_domains CORE
 add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 0.896 -pitch 24.0 -offset 1.18 -starts_with POWER
 add_pdn_stripe -grid sensor -layer M8 -width 1.2 -spacing 1.0 -pitch 18.0 -offset 0.0 -starts_with POWER
-add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sensor -layers {M5 M7} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid sensor -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch {0.114 0.114}
 

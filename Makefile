@@ -154,6 +154,7 @@ SWITCH_DATABASE ?= $(BUILD)/switch/final.odb
 TOP_DATABASE ?= $(BUILD)/top/final.odb
 
 .PHONY: flat-timing flat-timing-SS flat-timing-FF sensor-ir sensor-routing targets targets-lane targets-switch targets-top channel-use \
+  short-edge-gaps short-edge-gaps-lane short-edge-gaps-switch short-edge-gaps-top \
   bump-sources
 
 # flat timing across the levels, one corner a session; % in a parasitics path
@@ -203,6 +204,26 @@ sensor-routing: $(TOP_DATABASE) flow/sensor_routing.py
 	  || { grep -E "^(over|sensor|Error)" $(BUILD)/top/logs/sensor_routing.log; exit 1; }
 	@grep -E "^sensor" $(BUILD)/top/logs/sensor_routing.log
 
+# gaps at short edges over each level's whole GDS, on the layers where the
+# kit's deck drops them: M2 and M3 at every level, M8 and M9 at the top
+LANE_GDS ?= $(BUILD)/lane/final.gds
+SWITCH_GDS ?= $(BUILD)/switch/final.gds
+TOP_GDS ?= $(BUILD)/top/final.gds
+gds_lane = $(LANE_GDS)
+gds_switch = $(SWITCH_GDS)
+gds_top = $(TOP_GDS)
+gap_layers_lane := M2 M3
+gap_layers_switch := M2 M3
+gap_layers_top := M2 M3 M8 M9
+
+short-edge-gaps: short-edge-gaps-lane short-edge-gaps-switch short-edge-gaps-top
+
+short-edge-gaps-lane short-edge-gaps-switch short-edge-gaps-top: short-edge-gaps-%: flow/short_edge_gaps.py
+	@mkdir -p $(BUILD)/$*/logs
+	$(PYTHON) flow/short_edge_gaps.py $(gds_$*) fom_$* --layers $(gap_layers_$*) --threads $(THREADS) \
+	  > $(BUILD)/$*/logs/short_edge_gaps.log 2>&1 || { grep -E "^( |M[0-9]|short|Error|Traceback)" $(BUILD)/$*/logs/short_edge_gaps.log; exit 1; }
+	@grep -E "^(M[0-9]|short)" $(BUILD)/$*/logs/short_edge_gaps.log
+
 # cell and floorplan targets of each level's database
 targets: targets-lane targets-switch targets-top
 
@@ -243,7 +264,8 @@ signoff_logs := $(SIGNOFF_OUT)/logs
 # the top's scan flush read that run's netlist and extraction.
 signoff_first := build-partitions
 signoff_second := build-top lane switch latency r4
-signoff_third := top sensor-ir sensor-routing targets-lane targets-switch targets-top channel-use scan-lane scan-switch
+signoff_third := top sensor-ir sensor-routing targets-lane targets-switch targets-top channel-use scan-lane scan-switch \
+  short-edge-gaps-lane short-edge-gaps-switch short-edge-gaps-top
 signoff_last := flat-timing-SS flat-timing-FF scan-top
 signoff_steps := $(signoff_first) $(signoff_second) $(signoff_third) $(signoff_last)
 
@@ -294,13 +316,16 @@ verdict_targets-switch := targets met|^Error
 verdict_targets-top := targets met|^Error
 verdict_channel-use := ^(channel use|Error)
 verdict_sensor-routing := ^(sensor routing|Error)
+verdict_short-edge-gaps-lane := ^(short edge gaps|Error)
+verdict_short-edge-gaps-switch := ^(short edge gaps|Error)
+verdict_short-edge-gaps-top := ^(short edge gaps|Error)
 
 # the checks take the databases as the build step left them, so that a level
 # whose build failed is not built again
 signoff_built := -o $(LANE_DATABASE) -o $(SWITCH_DATABASE) -o $(TOP_DATABASE)
 
 signoff-flat-timing-SS signoff-flat-timing-FF signoff-sensor-ir signoff-sensor-routing signoff-targets-lane signoff-targets-switch \
-  signoff-targets-top signoff-channel-use: signoff-%:
+  signoff-targets-top signoff-channel-use signoff-short-edge-gaps-lane signoff-short-edge-gaps-switch signoff-short-edge-gaps-top: signoff-%:
 	@$(call signoff_step,$*,$(verdict_$*),$(MAKE) --no-print-directory $(signoff_built) $*)
 
 signoff-latency signoff-r4: signoff-%:

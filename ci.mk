@@ -10,7 +10,7 @@ CI_CORES ?= 3
 
 ci_function := ci-function-top ci-function-lane ci-function-switch
 ci_early := ci-early-lane ci-early-switch ci-early-top
-ci_tests := ci-test-model ci-test-r4 ci-test-compare ci-test-r10-12 ci-test-r10-32 ci-test-latency
+ci_tests := ci-test-model ci-test-r4 ci-test-compare ci-test-r10-12 ci-test-r10-32 ci-test-latency ci-test-gaps
 
 .PHONY: ci ci-steps ci-function ci-flow ci-early ci-tests $(ci_function) $(ci_early) $(ci_tests)
 
@@ -53,10 +53,10 @@ ci-early-top: top-synth
 	$(SIGNOFF) run signoff/top.toml -j $(CI_CORES) --early $(BUILD)/top/1_synth.v --out $(ci_out)/ci-early-top
 
 # own simulations: model self-test, R4 four-state reset, model comparison, R10
-# at each depth, latency
+# at each depth, latency; and the short edge gap check on its bad and good layouts
 ci-tests: $(ci_tests)
 
-ci-test-model ci-test-r4 ci-test-compare ci-test-latency: ci-test-%:
+ci-test-model ci-test-r4 ci-test-compare ci-test-latency ci-test-gaps: ci-test-%:
 	bash tests/run_tests.sh $*
 
 ci-test-r10-12 ci-test-r10-32: ci-test-r10-%:

@@ -1,5 +1,5 @@
 #!/bin/bash
-# usage: tests/run_tests.sh [model|compare|r4|r10 [DEPTH]|switch|lane [DEPTH]|latency|all], or tests/run_tests.sh scan LEVEL NETLIST, or
+# usage: tests/run_tests.sh [model|compare|r4|r10 [DEPTH]|switch|lane [DEPTH]|latency|gaps|all], or tests/run_tests.sh scan LEVEL NETLIST, or
 # tests/run_tests.sh scan top TOP_NETLIST LANE_NETLIST SWITCH_NETLIST
 set -euo pipefail
 
@@ -275,6 +275,47 @@ scan() {
   echo "scan shift of ${netlists[0]} took $((SECONDS - start)) s"
 }
 
+# the short edge gap check on two drawn layouts: the bad one must fail with a
+# miss under each of the five rules it breaks, the good one, each gap at its
+# rule, must pass
+gaps() {
+  local directory=$build/gaps
+  local python=${PYTHON_EXE:-python3}
+  rm -rf "$directory"
+  mkdir -p "$directory"
+  "$python" tests/short_edge_cases.py "$directory" > "$directory/cases.log" 2>&1 || {
+    cat "$directory/cases.log"
+    echo "FAIL: short edge cases not drawn"
+    return 1
+  }
+  local status=0
+  "$python" flow/short_edge_gaps.py "$directory/bad.gds" gaps > "$directory/bad.log" 2>&1 || status=$?
+  if [ $status -ne 1 ] || ! grep -q "^short edge gaps: 5 under the rule" "$directory/bad.log"; then
+    cat "$directory/bad.log"
+    echo "FAIL: the check did not find the bad layout's five gaps (exit $status)"
+    return 1
+  fi
+  local rule
+  for rule in M2.S.2 M2.S.6 M3.S.3 M3.S.4-5 M8.S.2; do
+    grep -q "^$rule: 1 gaps under the rule" "$directory/bad.log" || {
+      cat "$directory/bad.log"
+      echo "FAIL: the check did not report $rule on the bad layout"
+      return 1
+    }
+  done
+  "$python" flow/short_edge_gaps.py "$directory/good.gds" gaps > "$directory/good.log" 2>&1 || {
+    cat "$directory/good.log"
+    echo "FAIL: the check failed the good layout"
+    return 1
+  }
+  grep -q "^short edge gaps met" "$directory/good.log" || {
+    cat "$directory/good.log"
+    echo "FAIL: no verdict on the good layout"
+    return 1
+  }
+  echo "SHORT EDGE GAPS TEST PASS: the bad layout fails under M2.S.2 M2.S.6 M3.S.3 M3.S.4-5 M8.S.2, the good one passes"
+}
+
 target=${1:-all}
 case $target in
   model) model ;;
@@ -284,6 +325,7 @@ case $target in
   switch) switch_misses ;;
   lane) lane "${2:-}" ;;
   latency) latency ;;
+  gaps) gaps ;;
   scan) scan "${2:?level}" "${3:?netlist}" "${@:4}" ;;
   all)
     status=0
@@ -294,10 +336,11 @@ case $target in
     switch_misses || status=1
     lane || status=1
     latency || status=1
+    gaps || status=1
     exit $status
     ;;
   *)
-    echo "usage: $0 [model|compare|r4|r10 [DEPTH]|switch|lane [DEPTH]|latency|all], or $0 scan LEVEL NETLIST, or"
+    echo "usage: $0 [model|compare|r4|r10 [DEPTH]|switch|lane [DEPTH]|latency|gaps|all], or $0 scan LEVEL NETLIST, or"
     echo "       $0 scan top TOP_NETLIST LANE_NETLIST SWITCH_NETLIST"
     exit 2
     ;;

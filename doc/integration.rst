@@ -320,7 +320,7 @@ Power
 The macro has one supply, VDD, at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF), and ground VSS. The top carries its grid
 on M8 and M9, as 1.8 um straps at a 6 um pitch for each net with 1.2 um between the nets. Its supply pins are its M9
 straps. The partitions' grids end in M6 supply pins, which the top joins by 0.544 um M7 straps at a 10 um pitch. The
-sensor has an M7 strap over each of its supply pins and its own pair of M8 straps.
+sensor has an M7 strap over each of its supply pins, met through eight rows of cuts, and its own pair of M8 straps.
 
 The grid is designed for flip-chip bumps of 16 um on a 40 um grid that starts 16 um from the top's west edge and
 20 um from its south edge. VDD and VSS alternate in a checkerboard, the bump at column i and row j being VDD when i + j

@@ -614,7 +614,9 @@ Power grid
 
 Partitions route on M2 to M6 and put their supply pins on M6. Their M5 and M6 straps stand at a 5.4 um pitch, the
 kit's; each rail meets each M5 strap of its net through a stack of vias, and at a 2.16 um pitch those stacks cut
-every M4 track over a rail each 1.08 um. Over the SRAMs, which have no cells under them, the M5 straps stay at
+every M4 track over a rail each 1.08 um. A stack lands on M3 across the strap's width, and every level draws that
+landing 40 nm high: the kit asks 25 nm of M3 in front of an edge of 36 nm or less where the edge across is longer
+(M3.S.2), and the router keeps a wire on the next track 18 nm off, the space between two long edges. Over the SRAMs, which have no cells under them, the M5 straps stay at
 2.16 um. The top routes signals on M2 to M7 and carries its grid
 on M8 and M9, joined to the partitions' M6 pins. The IR-drop limit of 2.5% per rail is shared as 2.0% for the top and
 0.5% for each partition, because the drops of the two levels add. The sensor's supply pins must see at most 1.0%.
@@ -643,7 +645,9 @@ rail lies more than 5.4 um from a via stack. In run r3 two VDD straps on M5 cros
 edges, where the lanes' views of that time left the outline open, and joined VDD to wires inside both lanes.
 
 The sensor has an M7 strap over each supply pin and its own pair of M8 straps, VDD over the pin row and VSS 1 um above
-it, so that neither pin is more than 2 um of M7 away from M8. Its grid has a 2 um halo, because the core's M8 straps
+it, so that neither pin is more than 2 um of M7 away from M8. A pin meets its M7 strap through eight rows of cuts,
+whose M6 landing is 600 nm high, because the kit allows M6 no more than 640 nm across (M6.W.2) and the pin is 1.2 um
+high. Its grid has a 2 um halo, because the core's M8 straps
 stop 1 um beyond the halo: at 1.2 um their east ends lay 0.04 um over an M9 strap, where the vias had a single column
 of cuts (V8.AUX.1, run r3).
 

@@ -8,11 +8,15 @@ source $::env(FLOW_DIR)/$pdn_script
 # straps land on M3 across the strap's width but only 28 nm (M2 to M3) and
 # 34 nm (M3 to M4) high, and the router keeps a signal wire on the next
 # track 18 nm off such a side, the spacing of two long edges. Each landing
-# is drawn 40 nm high on its net, so that its sides are long edges too.
+# is drawn 40 nm high on its net, so that its sides are long edges too. The
+# router also keeps a wire's 18 nm end 18 nm from the landing's top and
+# bottom edges, where the kit asks 25 nm (M3.S.2), so an M3 routing
+# obstruction 7 nm higher than the landing on each side holds wire ends off.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set landing_height [expr {round(0.040 * $dbu)}]
 set landing_m3 [[ord::get_db_tech] findLayer M3]
+set landing_keepout [expr {round(0.007 * $dbu)}]
 set landings 0
 foreach net_name {VDD VSS} {
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -45,11 +49,14 @@ foreach net_name {VDD VSS} {
       set middle [lindex $key 1]
       odb::dbSBox_create $swire $landing_m3 [lindex $span 0] [expr {$middle - $landing_height / 2}] \
         [lindex $span 1] [expr {$middle + $landing_height / 2}] STRIPE
+      odb::dbObstruction_create $block $landing_m3 [lindex $span 0] [expr {$middle - $landing_height / 2 - $landing_keepout}] \
+        [lindex $span 1] [expr {$middle + $landing_height / 2 + $landing_keepout}]
       incr landings
     }
   }
 }
-puts "M3 landings of the supply grid drawn [expr {$landing_height / double($dbu) * 1000}] nm high: $landings"
+puts "M3 landings of the supply grid drawn [expr {$landing_height / double($dbu) * 1000}] nm high, with obstructions\
+  [expr {$landing_keepout / double($dbu) * 1000}] nm beyond: $landings"
 
 # every supply pin on its net, and each net a connected grid
 set unconnected 0

@@ -703,8 +703,8 @@ The top's SDC derates the sensor's arcs by 10% each way, because its figures are
 Open items
 ----------
 
-These items stand after run r12, release 1.2 (run r12's record). The RTL has changed since release 1.2, and the
-layout and sign-off of the current RTL are open.
+These items stand after run r12, release 1.2 (run r12's record), with those that run r16 adds. The RTL has changed
+since release 1.2, and the layout and sign-off of the current RTL are open.
 
 .. list-table::
    :header-rows: 1
@@ -713,6 +713,17 @@ layout and sign-off of the current RTL are open.
    * - Item
      - Figure
      - Run
+   * - DRC sample
+     - sign-off's deck reads a sample of a large level's 10 um windows a run: 36 of the lane's 168 and of the
+       switch's 100, 238 of the top's 1,188. Release 1.2's top GDS broke M6.W.2 at the sensor's two supply pins,
+       outside its run's sample; the grid now meets each pin through eight rows of cuts (600 nm of M6), and the
+       top's final GDS of that grid has not been through sign-off
+     - r12, r16
+   * - gaps at short edges
+     - the deck drops gaps between a short edge and a long one on M2, M3, M8 and M9. ``make short-edge-gaps``
+       measures them over each level's whole GDS: none under its rule at the lane and the switch; the top not yet
+       measured
+     - r16
    * - move rule limit
      - the page check refuses a page that reads a slot more than two output cycles earlier than the running page
        (PAGE_STATUS bit 7) at every depth. The limit awaits the customer's agreement (design review, case S24).

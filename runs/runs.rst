@@ -788,3 +788,33 @@ area including macros.
      - 0 at global route
      - not run
      - not recorded
+   * - r16
+     - 31a5f1d
+     - lane
+     - make signoff at seven threads from the grid stage (synthesis and floorplan of an earlier start with the same inputs); grid M3 landings 40 nm high with routing obstructions; ECO stage clean in its third round; SIGNOFF PASS (28 checks); no gap at short edges under its rule (run r16's record)
+     - +16.9 (sign-off)
+     - 0
+     - +5.0 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off, 36 of 168 windows)
+     - not recorded
+   * - r16
+     - 31a5f1d
+     - switch
+     - as the lane; ECO stage clean in its third round; SIGNOFF PASS (28 checks); no gap at short edges under its rule
+     - +4.4 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off, 36 of 100 windows)
+     - not recorded
+   * - r16
+     - 31a5f1d
+     - top
+     - at 14 threads on run r16's partition views, the sensor's pins met through eight rows of cuts: global route with 0 overflow after 38 congestion iterations, three rounds of repair_design; detailed route started at 04:10 (run r16's record)
+     - +7.3 (global route)
+     - 0
+     - +5.4 (global route; +5.4 at FF)
+     - 0 at global route
+     - not run
+     - not recorded

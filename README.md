@@ -12,8 +12,9 @@ Release 1.2 is commit 81da344. Its run, r12, is one `make signoff` from an empty
 on that commit, followed by `make handoff`, and it gives SIGNOFF PASS at every level with every own check passing.
 Since then commit 1bec528 has repaired three faults of the RTL, in the hclk half of the bridge after a short
 `hresetn` pulse, in the page announcement after a strobe error and in multiframe lock after a wrong OMF, and the
-documents have been corrected. The repaired RTL has not been laid out and signed off yet, so the table and the status
-below are of release 1.2. The table gives the specification's targets against run r12; a row that names another run
+documents have been corrected, and commits 5385567 to 31a5f1d mend two faults of the layout that sign-off's sampled
+deck did not show (run r16's record). The repaired RTL has not been laid out and signed off yet, so the table and the
+status below are of release 1.2. The table gives the specification's targets against run r12; a row that names another run
 has not been measured again since.
 
 | Target (specification) | Measured | Run | State |
@@ -91,17 +92,36 @@ stopped (run r15's record). Its top's detailed route, ECO and final stages, the 
 final databases, flat timing, the top's scan flush and `make handoff` have not run. Its build folder lies outside the
 checkout; a make in it goes on from its last finished stage while no stage input changes.
 
+Two faults of the layout stood in the GDS that sign-off's deck did not mark: at the top, M6.W.2 (at most 640 nm of M6
+across) at the sensor's two supply pins, outside the windows that the release runs' samples drew; and at every
+level, gaps between a short edge and a long one on M2 and M3, which the deck's filters drop. Commit 5385567 caps the
+vias from the sensor's pins to their M7 straps at eight rows (a 600 nm landing). Commits da8d523 and 31a5f1d draw
+the M3 landings of every grid's via stacks 40 nm high, with a routing obstruction 7 nm beyond their top and bottom
+edges, and add the own check `make short-edge-gaps-LEVEL` (flow/short_edge_gaps.py), which measures the gaps on M2 and
+M3, and on M8 and M9 at the top, over the whole GDS. Run r16, `make signoff SIGNOFF_FLAGS=--record THREADS=7
+TOP_THREADS=14` on commit 31a5f1d, gives SIGNOFF PASS at the lane (28 checks: setup +16.9 ps, hold +5.0 ps at FF) and
+the switch (28 checks: setup +4.4 ps, hold +3.0 ps at FF, VSS drop 0.489%), with no gap under its rule at either;
+its first start, on commit da8d523, left one gap of 23 nm in the switch and three in the lane's routed database
+(run r16's record).
+
 Open items:
 
+- Run r16's top: the top's final GDS of the mended grid has not been through `signoff run signoff/top.toml` (nor
+  `--only drc --seed 5`, whose windows hold the sensor's pins) or `make short-edge-gaps-top`. A clip of its grid
+  stage round the sensor, run through the flow's deck as a probe, holds no M6 marker.
+- Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (run
+  r16), 238 of the top's 1,188 (run r12) a run. The other windows are not read by any deck run of the project;
+  gaps at short edges alone are measured over the whole die by the own check.
 - The top's miss in run r13 stands in signoff/pending as top:slack (global route setup -170.6 ps at SS, the stage
   stopped on RSZ-3006); the row leaves once a sign-off run of the top measures it, since a row under which nothing
   fails stops that run.
 - Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
-  SIGNOFF PASS at every level and every own check passing, and `make handoff` (run r15, started on commit 5c55947).
-  The partitions take about 3 h 40 min at seven threads, the top about an hour to its clock tree stage at 14
-  threads, and no release run of the repaired RTL has yet taken the top past its detailed route; the top's sign-off
-  run, flat timing and the top's scan shift have not run on it. A whole run takes longer than one session, so it
-  finishes only where its build folder outlasts the session.
+  SIGNOFF PASS at every level and every own check passing, and `make handoff`. Runs r15 (commit 5c55947) and r16
+  (commit 31a5f1d, from the grid stage) signed off both partitions; no release run of the repaired RTL has yet taken
+  the top past its detailed route, so the top's sign-off run, flat timing and the top's scan shift have not run on
+  it. In run r16 the partitions took 1 h 27 min from their grid stages to their views at seven threads (run r15: 3 h
+  41 min from synthesis), and the top 53 min to the end of its global route at 14 threads beside their sign-off
+  runs. A run finishes only where its build folder outlasts the session.
 - The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
   stage 74 um long runs through buffers 430 um apart by Manhattan distance. Run x11 routed that database with no
   violation; how the ECO stage and flat timing treat such a detour has not been seen.
@@ -110,7 +130,8 @@ Open items:
   r15's lane parted from run r13's between its detailed placement (equal wire length) and its routed database (ECO
   round 1: setup +8.7 ps against -21.7 ps), where run r14 had repeated run r13 byte for byte. The switch repeated in
   all three. What makes the lane differ was not found.
-- The switch's hold at FF is +3.3 ps alone; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
+- The switch's hold at FF is +3.0 ps alone (run r16; +3.3 ps before the landing obstructions), and its VSS drop
+  0.489% against the limit of 0.5%; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.
 
@@ -178,11 +199,13 @@ through `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` is signed off.
 
 This is what `.ci/run` calls. It runs `signoff` on the lock, the design descriptions, the bench and its coverage of
 every level (mutants at the top), the lane through placement with the floorplan check, `signoff --early` on every
-level, and the own simulations in tests/. `make top-place` builds every level through placement; the top reads the
+level, the own simulations in tests/, and the short edge gap check on a drawn layout that must fail and one that must
+pass (`tests/run_tests.sh gaps`). `make top-place` builds every level through placement; the top reads the
 partitions' views, which come from their final databases (`make lane-final switch-final lane-abstract
 switch-abstract`). `make signoff` builds every level to GDS, runs `signoff run` on each and then the own checks:
 `make flat-timing`, `make sensor-ir`, `make sensor-routing` (no signal wire over the sensor on M1 to M5), `make targets`,
-`make channel-use` (R8), the latency and R4 runs and
+`make channel-use` (R8), `make short-edge-gaps` (gaps at short edges on M2 and M3, and M8 and M9 at the top, over each
+level's whole GDS), the latency and R4 runs and
 `bash tests/run_tests.sh scan LEVEL NETLIST` (`scan top TOP LANE SWITCH` at the top). Its steps run in four groups,
 each side by side: the two partitions' builds, then the top's build beside the partitions' sign-off runs and the RTL
 runs, then the top's sign-off run beside the checks on the final databases, and last flat timing and the top's scan

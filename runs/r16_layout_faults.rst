@@ -3,8 +3,8 @@ Run r16: the sensor pins' M6 landing and the gaps at short edges
 
 The top's GDS of commit 326247d broke the kit's M6.W.2 (maximum vertical width of M6, 640 nm) at the sensor's two
 supply pins, at (165.030, 152.952) and (166.470, 152.952) um. Sign-off's deck reads a sample of a large die's windows
-(at the top 238 of 1,188 in run r12), and the release runs' samples left these two out; ``signoff run signoff/top.toml
---only drc --seed 5`` draws them. The deck also drops gaps between a short edge and a long one on M2 and M3 (its S.1
+(at the top 238 of 1,188 in run r12), and run r12's sample held neither place, since its top passed the deck; the
+windows of ``signoff run signoff/top.toml --only drc --seed 5`` hold the first. The deck also drops gaps between a short edge and a long one on M2 and M3 (its S.1
 skips markers that touch an edge of 36 nm or less, S.2 to S.4-5 those that touch a longer one) and on M8 and M9 (its
 S.2 skips markers that touch an edge of 80 nm or more), so such gaps were not measured at any level.
 
@@ -37,7 +37,8 @@ kit asks 25 nm.
 - Commit da8d523 draws every such landing 40 nm high on its net, so that its sides are long edges. On gcd the route
   then leaves no gap under a rule, and the deck's markers are the same as on the stock grid.
 - The first start of run r16, on commit da8d523, then left wire ends 23 nm from a landing's 90 nm top or bottom edge
-  (M3.S.2, 25 nm): one in the switch's final GDS and three in the lane's routed database. The router's end-of-line
+  (M3.S.2, 25 nm): one in the switch's final GDS and three in the lane's routed database, streamed outside the make
+flow. The router's end-of-line
   rule on M3 asks 18 nm of a wire's end, as of its side. That start was stopped after the switch's final stage.
 - Commit 31a5f1d adds an M3 routing obstruction 7 nm beyond each landing's top and bottom edges, which is not drawn.
   On gcd the route ends with no violation and the deck's markers are unchanged.
@@ -94,7 +95,9 @@ round at 03:12.
 
 Against run r15 (commit 5c55947, no landing obstructions) the switch's setup fell from +5.9 ps to +4.4 ps, its hold
 at FF from +3.3 ps to +3.0 ps and its VSS drop rose from 0.487% to 0.489%; the lane's setup rose from +8.1 ps to
-+16.9 ps. The lines are the sign-off runs' items (build/signoff/lane/report.json and switch/report.json).
++16.9 ps. The lines are the sign-off runs' items (build/signoff/lane/report.json and switch/report.json). The
+partitions' ``--record`` figures were written to the run's own checkout only: runs/signoff.csv still holds release
+1.2's (run r12's), since the top of run r16 has no figures to go beside them.
 
 The top
 -------
@@ -102,4 +105,19 @@ The top
 The top started at 03:17 on the partitions' views. Its clock tree stage ended at 03:53 with setup +14.0 ps at SS and
 hold +7.3 ps at SS and +4.7 ps at FF on placement estimates, and its global route stage at 04:10 with setup +7.3 ps
 at SS and hold +5.4 ps at SS and at FF on global-route estimates, with no overflow after 38 congestion iterations and three rounds of repair_design (38, 22 and 0
-slew and capacitance misses, with the held repeaters released). Its detailed route started at 04:10.
+slew and capacitance misses, with the held repeaters released). Its detailed route started at 04:10 and ended its
+64 iterations at about 05:06 with one violation, an M4 spacing between the wire of
+``g_station[0].u_read_station.data_in[116]`` and lane 1's abstract at (139.320, 144.672) um. The flow's retry
+(flow/route_retry.tcl) took up that net's wires; its first attempt stopped on DRT-1231 (no access point) at
+``u_registers.swap_refused_reason[0]_reg/SE``, and its second attempt, with the nets on that cell's pins taken up
+too, was routing when the session's runs stopped.
+
+Not run in run r16: the top's ECO and final stages, the top's sign-off run (with its deck, and ``--only drc --seed
+5``), ``make short-edge-gaps-top``, the other checks on the top's final database, flat timing, the top's scan flush
+and ``make handoff``. So the M6.W.2 repair stands on the probes above, not on a sign-off of the top's final GDS.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of commit 3e302b0 with an empty HOME passed in 35 min 1 s (CI_JOBS=3, lowest
+priority), beside the top's detailed route; its ``tests/run_tests.sh gaps`` passed.

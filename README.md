@@ -106,7 +106,9 @@ its first start, on commit da8d523, left one gap of 23 nm in the switch and thre
 
 Open items:
 
-- Run r16's top: the top's final GDS of the mended grid has not been through `signoff run signoff/top.toml` (nor
+- Run r16's top: its detailed route left one M4 spacing at lane 1's edge after 64 iterations, and the flow's retry
+  was routing again after a DRT-1231 when the session's runs stopped. So the top's final GDS of the mended grid has
+  not been through `signoff run signoff/top.toml` (nor
   `--only drc --seed 5`, whose windows hold the sensor's pins) or `make short-edge-gaps-top`. A clip of its grid
   stage round the sensor, run through the flow's deck as a probe, holds no M6 marker.
 - Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (run
@@ -230,7 +232,8 @@ while run r11's partitions routed. The top's sign-off run with its mutants ended
 after 16.5 minutes. The lane's flow waited 10 minutes for a job slot in that run, and commit e3fd752 runs it as one
 recipe from the start.
 At commit c53bef1 a fresh clone with an empty HOME passed in 37 min 50 s (CI_JOBS=3, lowest priority) beside run
-x8's partition builds, and the top's mutant run took 22.7 minutes of it.
+x8's partition builds, and the top's mutant run took 22.7 minutes of it. At commit 3e302b0 a fresh clone with an empty HOME passed
+in 35 min 1 s (CI_JOBS=3, lowest priority) beside run r16's top detailed route at 14 threads.
 
 ## Hand-off
 

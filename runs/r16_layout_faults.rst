@@ -3,10 +3,10 @@ Run r16: the sensor pins' M6 landing and the gaps at short edges
 
 The top's GDS of commit 326247d broke the kit's M6.W.2 (maximum vertical width of M6, 640 nm) at the sensor's two
 supply pins, at (165.030, 152.952) and (166.470, 152.952) um. Sign-off's deck reads a sample of a large die's windows
-(at the top 238 of 1,188 in run r12), and run r12's sample held neither place, since its top passed the deck; the
-windows of ``signoff run signoff/top.toml --only drc --seed 5`` hold the first. The deck also drops gaps between a short edge and a long one on M2 and M3 (its S.1
-skips markers that touch an edge of 36 nm or less, S.2 to S.4-5 those that touch a longer one) and on M8 and M9 (its
-S.2 skips markers that touch an edge of 80 nm or more), so such gaps were not measured at any level.
+(at the top 238 of 1,188 in run r12), and run r12's sample held neither place, since its top passed the deck. The
+deck also drops gaps between a short edge and a long one on M2 and M3 (its S.1 skips markers that touch an edge of
+36 nm or less, S.2 to S.4-5 those that touch a longer one) and on M8 and M9 (its S.2 skips markers that touch an edge
+of 80 nm or more), so such gaps were not measured at any level.
 
 Run r16 is ``make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14`` on commit 31a5f1d, in a build folder
 that held the partitions' synthesis and floorplan stages of an earlier start with the same stage inputs (their keys

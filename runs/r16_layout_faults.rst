@@ -112,6 +112,18 @@ slew and capacitance misses, with the held repeaters released). Its detailed rou
 ``u_registers.swap_refused_reason[0]_reg/SE``, and its second attempt, with the nets on that cell's pins taken up
 too, was routing when the session's runs stopped.
 
+As a probe outside the make flow, the top's database of its detailed route (9_route_failed.odb, with the one
+violation) was written to DEF and streamed by flow/stream_gds.py with the partitions' final GDS, as the final stage
+streams; flow/short_edge_gaps.py on it, at M2, M3, M8 and M9 over the whole die, partitions included:
+
+.. code-block:: text
+
+   M2: 1087675 gaps under 31 nm measured, none under its rule
+   M3: 1105090 gaps under 31 nm measured, none under its rule
+   M8: 0 gaps under 43 nm measured, none under its rule
+   M9: 0 gaps under 43 nm measured, none under its rule
+   short edge gaps met
+
 Not run in run r16: the top's ECO and final stages, the top's sign-off run (with its deck, and ``--only drc --seed
 5``), ``make short-edge-gaps-top``, the other checks on the top's final database, flat timing, the top's scan flush
 and ``make handoff``. So the M6.W.2 repair stands on the probes above, not on a sign-off of the top's final GDS.

@@ -109,7 +109,8 @@ Open items:
 - Run r16's top: its detailed route left one M4 spacing at lane 1's edge after 64 iterations, and the flow's retry
   was routing again after a DRT-1231 when the session's runs stopped. So the top's final GDS of the mended grid has
   not been through `signoff run signoff/top.toml` (nor `--only drc --seed 5`) or `make short-edge-gaps-top`. A clip
-  of its grid stage round the sensor, run through the flow's deck as a probe, holds no M6 marker.
+  of its grid stage round the sensor, run through the flow's deck as a probe, holds no M6 marker, and the gap
+  check on its routed database streamed with the partitions' GDS, also a probe, finds no gap under its rule.
 - Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (run
   r16), 238 of the top's 1,188 (run r12) a run. The other windows are not read by any deck run of the project;
   gaps at short edges alone are measured over the whole die by the own check.

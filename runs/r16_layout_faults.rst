@@ -110,7 +110,17 @@ slew and capacitance misses, with the held repeaters released). Its detailed rou
 ``g_station[0].u_read_station.data_in[116]`` and lane 1's abstract at (139.320, 144.672) um. The flow's retry
 (flow/route_retry.tcl) took up that net's wires; its first attempt stopped on DRT-1231 (no access point) at
 ``u_registers.swap_refused_reason[0]_reg/SE``, and its second attempt, with the nets on that cell's pins taken up
-too, was routing when the session's runs stopped.
+too, routed with no violation at 05:35. The ECO stage then began:
+
+.. code-block:: text
+
+   eco round 1, extracted: 9 slew and capacitance pins, 0 clock leaves over 55.0 ps, setup -27.4 ps, hold -18.7 ps
+   eco round 1, hold pass 1: 0 endpoints under 5 ps, 0 delay cells
+   eco round 1: 39 nets changed, 40 nets without wires
+
+Its first round read hold -18.7 ps on the extraction, as run x11's read -17.9 ps, and its hold pass found no endpoint
+under 5 ps; it was in its first round's routing when the session's runs stopped. Why the two readings differ was
+not looked at.
 
 As a probe outside the make flow, the top's database of its detailed route (9_route_failed.odb, with the one
 violation) was written to DEF and streamed by flow/stream_gds.py with the partitions' final GDS, as the final stage
@@ -124,7 +134,7 @@ streams; flow/short_edge_gaps.py on it, at M2, M3, M8 and M9 over the whole die,
    M9: 0 gaps under 43 nm measured, none under its rule
    short edge gaps met
 
-Not run in run r16: the top's ECO and final stages, the top's sign-off run (with its deck, and ``--only drc --seed
+Not run to their end in run r16: the top's ECO and final stages, the top's sign-off run (with its deck, and ``--only drc --seed
 5``), ``make short-edge-gaps-top``, the other checks on the top's final database, flat timing, the top's scan flush
 and ``make handoff``. So the M6.W.2 repair stands on the probes above, not on a sign-off of the top's final GDS.
 

@@ -811,7 +811,7 @@ area including macros.
    * - r16
      - 31a5f1d
      - top
-     - at 14 threads on run r16's partition views, the sensor's pins met through eight rows of cuts: global route with 0 overflow after 38 congestion iterations, three rounds of repair_design; detailed route: 1 violation after 64 iterations (M4 spacing at lane 1), and the retry's second attempt, after a DRT-1231, routing when the session's runs stopped (run r16's record)
+     - at 14 threads on run r16's partition views, the sensor's pins met through eight rows of cuts: global route with 0 overflow after 38 congestion iterations, three rounds of repair_design; detailed route: 1 violation after 64 iterations (M4 spacing at lane 1), and the retry's second attempt, after a DRT-1231, routed clean; ECO round 1 on the extraction: setup -27.4 ps, hold -18.7 ps; in that round when the session's runs stopped (run r16's record)
      - +7.3 (global route)
      - 0
      - +5.4 (global route; +5.4 at FF)

@@ -106,8 +106,10 @@ its first start, on commit da8d523, left one gap of 23 nm in the switch and thre
 
 Open items:
 
-- Run r16's top: its detailed route left one M4 spacing at lane 1's edge after 64 iterations, and the flow's retry
-  was routing again after a DRT-1231 when the session's runs stopped. So the top's final GDS of the mended grid has
+- Run r16's top: its detailed route left one M4 spacing at lane 1's edge after 64 iterations, which the flow's
+  retry routed clean in its second attempt, after a DRT-1231. Its ECO stage's first round read setup -27.4 ps and
+  hold -18.7 ps on the extraction (run x11: -17.9 ps) and was running when the session's runs stopped. So the top's
+  final GDS of the mended grid has
   not been through `signoff run signoff/top.toml` (nor `--only drc --seed 5`) or `make short-edge-gaps-top`. A clip
   of its grid stage round the sensor, run through the flow's deck as a probe, holds no M6 marker, and the gap
   check on its routed database streamed with the partitions' GDS, also a probe, finds no gap under its rule.

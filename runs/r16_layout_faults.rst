@@ -134,6 +134,12 @@ streams; flow/short_edge_gaps.py on it, at M2, M3, M8 and M9 over the whole die,
    M9: 0 gaps under 43 nm measured, none under its rule
    short edge gaps met
 
+A second probe: ``signoff run`` of a copy of signoff/top.toml whose files name that routed database and its
+stream (not committed), ``--only drc --seed 5 -j 8``, from 05:35 to 05:56. The deck ran on 238 of the die's 1,188
+windows, passed its 3 items (no rule beyond the stock ones) and marked nothing on M6; its stock markers V5.M6.AUX.2,
+V6.M7.AUX.2 and V7.M8.AUX.2 lie at the sensor's supply pins (x 163 to 168 um, y 151 to 155 um), so its windows held
+them. This is no sign-off of the top: the final stage had not run.
+
 Not run to their end in run r16: the top's ECO and final stages, the top's sign-off run (with its deck, and ``--only drc --seed
 5``), ``make short-edge-gaps-top``, the other checks on the top's final database, flat timing, the top's scan flush
 and ``make handoff``. So the M6.W.2 repair stands on the probes above, not on a sign-off of the top's final GDS.

@@ -113,6 +113,8 @@ Open items:
   not been through `signoff run signoff/top.toml` (nor `--only drc --seed 5`) or `make short-edge-gaps-top`. A clip
   of its grid stage round the sensor, run through the flow's deck as a probe, holds no M6 marker, and the gap
   check on its routed database streamed with the partitions' GDS, also a probe, finds no gap under its rule.
+  Sign-off's deck at `--seed 5` on that routed database, a probe whose windows held the sensor's pins, passed with no
+  M6 marker.
 - Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (run
   r16), 238 of the top's 1,188 (run r12) a run. The other windows are not read by any deck run of the project;
   gaps at short edges alone are measured over the whole die by the own check.

@@ -149,3 +149,10 @@ CI
 
 ``.ci/run`` on a fresh clone of commit 3e302b0 with an empty HOME passed in 35 min 1 s (CI_JOBS=3, lowest
 priority), beside the top's detailed route; its ``tests/run_tests.sh gaps`` passed.
+
+Pictures
+--------
+
+runs/r16 holds the flow's own pictures of the lane and the switch, written by their detailed placement and final
+stages (lane_place.png, lane_final.png, switch_place.png, switch_final.png). The top has none: its final stage did
+not run.

@@ -28,7 +28,7 @@ has not been measured again since.
 | Setup at SS: top | passes in sign-off on the partitions' views (+71.3 ps) and in flat timing (+6.8 ps) | r12 | met |
 | Hold at SS, TT and FF | lane +4.8 ps, switch +4.9 ps (at FF), top +5.1 ps at SS, +12.1 ps at TT, +5.7 ps at FF in sign-off; flat timing +6.6 ps at SS and +4.8 ps at FF | r12 | met |
 | Routing: no violation | every level passes in sign-off; the top's detailed route left one short after 64 iterations, which its retry routed clean | r12 | met |
-| DRC and LVS (sign-off) | pass at every level | r12 | met |
+| DRC and LVS (sign-off) | LVS passes at every level, and the deck passes on sign-off's sample of windows at every level (the top's 238 of 1,188); release 1.2's top GDS breaks M6.W.2 at the sensor's two supply pins, outside that sample, and gaps at short edges on M2, M3, M8 and M9 were not measured on release 1.2's GDS | r12; run r16's record | not met |
 | Slew at most 0.32 ns | lane 0.3083 ns (SS), switch 0.3167 ns (FF), top 0.299 ns (SS, with the partitions' pins), worst in sign-off | r12 | met |
 | Clock slew at most 60 ps at TT, port skew at most 50 ps | lane 44.3 ps and 27.1 ps, switch 40.3 ps and 38.4 ps, top 23.7 ps and 5.6 ps | r12 | met |
 | Utilization: lane 54%, switch 46% | 59.4% and 53.2% at the final stage (make targets) | r12 | met |

@@ -818,3 +818,33 @@ area including macros.
      - 0 at global route
      - not run
      - not recorded
+   * - r17
+     - 6d7275f
+     - lane
+     - make signoff at seven threads from an empty build folder (the stage inputs of commit 31a5f1d); ECO stage clean in its fourth round; SIGNOFF PASS (28 checks); mutants 26 of 30 (run r17's record)
+     - +12.6 (sign-off)
+     - 0
+     - +4.5 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off, 36 of 168 windows)
+     - not recorded
+   * - r17
+     - 6d7275f
+     - switch
+     - as the lane; ECO stage clean in its third round, its lines equal to run r16's; SIGNOFF PASS (28 checks)
+     - +4.4 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0 routing violations (sign-off)
+     - passed (sign-off, 36 of 100 windows)
+     - not recorded
+   * - r17
+     - 6d7275f
+     - top
+     - at 14 threads on run r17's partition views: clock tree stage ended; global route running when the session's runs stopped (run r17's record)
+     - +13.7 (clock tree)
+     - 0
+     - +5.3 (clock tree; +3.9 at FF)
+     - not reached
+     - not run
+     - not recorded

@@ -104,40 +104,55 @@ the switch (28 checks: setup +4.4 ps, hold +3.0 ps at FF, VSS drop 0.489%), with
 its first start, on commit da8d523, left one gap of 23 nm in the switch and three in the lane's routed database
 (run r16's record).
 
+Run r17, `make signoff SIGNOFF_FLAGS=--record THREADS=7 TOP_THREADS=14` from an empty build folder on commit 6d7275f
+(the stage inputs of commit 31a5f1d), is the release run now; run r16's build folder was not on the machine at the
+start of the session. Its switch repeats run r16's ECO stage line for line, and its lane parted from run r16's by
+its ECO stage's first round and was clean in its fourth. Both give SIGNOFF PASS: the lane with 28 checks (setup +12.6 ps, hold +4.5 ps at FF, drop 0.372%) and
+the switch with 28 (run r16's figures: setup +4.4 ps, hold +3.0 ps at FF, VSS drop 0.489%). Latency and R4 pass.
+Its top ended its clock tree stage with setup +13.7 ps and hold +3.9 ps at FF on placement estimates, and its global
+route was running when this session's runs were stopped (run r17's record).
+
 Open items:
 
-- Run r16's top: its detailed route left one M4 spacing at lane 1's edge after 64 iterations, which the flow's
-  retry routed clean in its second attempt, after a DRT-1231. Its ECO stage's first round read setup -27.4 ps and
-  hold -18.7 ps on the extraction (run x11: -17.9 ps) and was running when the session's runs stopped. So the top's
-  final GDS of the mended grid has
-  not been through `signoff run signoff/top.toml` (nor `--only drc --seed 5`) or `make short-edge-gaps-top`. A clip
-  of its grid stage round the sensor, run through the flow's deck as a probe, holds no M6 marker, and the gap
-  check on its routed database streamed with the partitions' GDS, also a probe, finds no gap under its rule.
-  Sign-off's deck at `--seed 5` on that routed database, a probe whose windows held the sensor's pins, passed with no
-  M6 marker.
-- Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (run
-  r16), 238 of the top's 1,188 (run r12) a run. The other windows are not read by any deck run of the project;
+- Layout and sign-off of the repaired RTL and the mended grid: one `make signoff` from an empty build folder that
+  runs to its end, with SIGNOFF PASS at every level and every own check passing, and `make handoff`. Run r17 (commit
+  6d7275f) signed off both partitions, and its top reached its global route before the session's runs stopped. Run r16's top reached its ECO stage's first round (setup -27.4 ps,
+  hold -18.7 ps on the extraction) before its session's runs stopped. So the top's final GDS of the mended grid has
+  not been through `signoff run signoff/top.toml` (nor `--only drc --seed 5`) or `make short-edge-gaps-top`, and the
+  top's sign-off run, flat timing, the sensor's drop and routing, targets, channel use, the top's scan shift and
+  `make handoff` have not run on the repaired RTL. Probes on run r16's top, outside the make flow, found no M6
+  marker at the sensor (a clip of its grid stage through the flow's deck, and sign-off's deck at `--seed 5` on its
+  routed database, whose windows held the sensor's pins) and no gap under its rule (the gap check on its routed
+  database streamed with the partitions' GDS); they are no sign-off.
+- Run time: in run r17 the partitions took 4 h 26 min from an empty build folder to their views at seven threads,
+  and each stage about two and a half times as long as in run r16 on the same stage inputs (run r15: 3 h 41 min). At
+  that pace a whole `make signoff` is longer than a session, so it finishes only where its build folder outlasts the
+  session.
+- Sign-off's deck reads a sample of each large level's windows: 36 of the lane's 168 and of the switch's 100 (runs
+  r16 and r17), 238 of the top's 1,188 (run r12) a run. The other windows are not read by any deck run of the project;
   gaps at short edges alone are measured over the whole die by the own check.
-- The top's miss in run r13 stands in signoff/pending as top:slack (global route setup -170.6 ps at SS, the stage
-  stopped on RSZ-3006); the row leaves once a sign-off run of the top measures it, since a row under which nothing
-  fails stops that run.
-- Layout and sign-off of the repaired RTL: one `make signoff` from an empty build folder that runs to its end, with
-  SIGNOFF PASS at every level and every own check passing, and `make handoff`. Runs r15 (commit 5c55947) and r16
-  (commit 31a5f1d, from the grid stage) signed off both partitions; no release run of the repaired RTL has yet taken
-  the top past its detailed route, so the top's sign-off run, flat timing and the top's scan shift have not run on
-  it. In run r16 the partitions took 1 h 27 min from their grid stages to their views at seven threads (run r15: 3 h
-  41 min from synthesis), and the top 53 min to the end of its global route at 14 threads beside their sign-off
-  runs. A run finishes only where its build folder outlasts the session.
+- The top's state stands in signoff/pending as top:slack, since no sign-off run has measured the repaired RTL's top;
+  the row leaves once one does, since a row under which nothing fails stops that run.
+- The ECO stage reads a round's hold figure on the extraction before its hold repair, and its hold pass after it, on
+  placement estimates for the nets that the repair changed or whose wires its trials took up. In run r17's lane a
+  repair that kept no change read 5.058 ps on such estimates, its pass found no endpoint, and the next round read
+  3.7 ps again: one round lost, and the stage was clean in its fourth. For run r16's top (hold -18.7 ps, no endpoint
+  in the pass) which case held is not known (run r17's record).
 - The top's global route needs 38 to 41 congestion iterations and detours nets out of the channels: in run x10 a shim
   stage 74 um long runs through buffers 430 um apart by Manhattan distance. Run x11 routed that database with no
   violation; how the ECO stage and flat timing treat such a detour has not been seen.
 - Runs from an empty build folder on the same stage inputs and thread counts do not always repeat: run x9's lane
   and run r13's parted at the detailed placement of the same database, which mirrored cells differently, and run
   r15's lane parted from run r13's between its detailed placement (equal wire length) and its routed database (ECO
-  round 1: setup +8.7 ps against -21.7 ps), where run r14 had repeated run r13 byte for byte. The switch repeated in
-  all three. What makes the lane differ was not found.
+  round 1: setup +8.7 ps against -21.7 ps), where run r14 had repeated run r13 byte for byte; run r17's lane parted
+  from run r16's by its ECO stage's first round. The switch repeated in each, up to the figures of its ECO stage. What makes the lane differ was not found.
 - The switch's hold at FF is +3.0 ps alone (run r16; +3.3 ps before the landing obstructions), and its VSS drop
   0.489% against the limit of 0.5%; flat timing has read hold inside a block 4 to 6 ps worse in earlier runs.
+- Four mutants of the lane survived the bench in run r17's sign-off (26 of 30 caught, the target's 26; run r16's
+  draw: 27): `rst_held_n` stuck at 1 in the logic of `arm_held` (rtl/fom_lane.sv), the write enable of one SRAM
+  inverted (rtl/fom_sram_1r1w.sv), a stuck value in the lock's overhead position (rtl/fom_lane_lock.sv) and a stuck
+  slot match in the write's bank hit (rtl/fom_lane_write.sv). No better test has been written for them yet (run r17's
+  record).
 - The locked cells limits are twice each level's estimate, copied from the lock unchanged.
 - The move rule's limit (S24) awaits the customer's agreement.
 
